@@ -1,6 +1,6 @@
 package bse_pkg;
 
-  localparam int LANES = 6;
+  localparam int LANES = 8;
   localparam int NUM_USERS = 16;
   localparam int NUM_BEAMS = 32;
   localparam int NUM_PRBS = 8;
