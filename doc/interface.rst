@@ -151,8 +151,9 @@ Registers
 APB
 ^^^
 
-The register file is APB3 with 32-bit data in pclk. ``apb_paddr[11:2]`` selects the register and
-``apb_paddr[1:0]`` is ignored. A transfer completes in its first access phase, since
+The register file is APB3 with 32-bit data in pclk. ``apb_paddr[11:2]`` selects the register.
+An access with ``apb_paddr[1:0]`` not zero is treated as an access to an unmapped offset. A
+transfer completes in its first access phase, since
 ``apb_pready`` is 1 except while the synchronized APB reset is applied. A write takes effect at
 the pclk edge that ends the access phase. Read data is valid in the access phase, and reads have
 no side effects. Configuration registers read back their editable values, which may differ from
@@ -204,7 +205,8 @@ seen low again in pclk. A CTRL write with bit 0 clear does nothing.
 
 The same transfer starts without software after the APB reset ends, and whenever clk_core reports
 that it has no staged configuration, which is the case after a core reset alone. COMMIT_PENDING is
-1 during these transfers too. While ``core_rst_n`` is held low the transfer cannot complete, so
+1 during these transfers too, so after the APB reset it reads 1 until the automatic transfer
+completes, at most 8 pclk cycles later when the core is out of reset. While ``core_rst_n`` is held low the transfer cannot complete, so
 configuration writes return ``apb_pslverr`` until the core has left reset and acknowledged.
 
 Each subband uses the staged set that it found when its accumulation started. At the ports this
