@@ -72,13 +72,18 @@ module bse_writer (
   end
 
   // port registers
+  // valid is masked by the reset so that no beat is taken in the cycle the reset arrives
+  logic valid_q;
+
+  assign res_tvalid = valid_q & ~rst;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
-      res_tvalid <= 1'b0;
+      valid_q <= 1'b0;
       subband_done <= 1'b0;
     end else begin
       if (advance) begin
-        res_tvalid <= count != 4'd0;
+        valid_q <= count != 4'd0;
       end
       subband_done <= res_tvalid && res_tready && res_tlast;
     end
