@@ -1,0 +1,161 @@
+Tilefish-BSE verification
+=========================
+
+The top-level testbench ``bse_tb`` (``tb/bse_tb.sv``) checks ``bse`` at its ports alone. It was
+written from the documents Tilefish-BSE specification and Tilefish-BSE interface, without
+reference to the RTL. It drives clk_core at the period given by ``+period_ns`` and pclk at
+10 ns with a start phase that follows ``+seed``, so the two clocks stay asynchronous. It reads
+its stimulus and expected results from case files in ``tests/cases/bench`` and writes no file.
+Every result beat is compared bit for bit with the reference model's beat. A run passes when
+its last line is ``BENCH PASS``. Each mismatch or broken rule prints a line that starts with
+``BENCH FAIL`` and gives the run, the clk_core cycle and the simulation time. A watchdog ends
+every run.
+
+The testbench keeps to plain SystemVerilog without classes, so it runs both in Verilator and in
+the four-state simulator.
+
+Case files
+----------
+
+``tests/gen_cases.py`` writes one case file for each run (``random_N.hex`` for each seed). It
+takes every expected beat from the reference model: the result beats of a subband from
+``subband()``, and the causes of a discarded frame from ``frame_causes()``. The workload file
+also carries LANES, which the generator reads from the package ``bse_pkg``. The files are
+regenerated with ``python3 tests/gen_cases.py`` whenever the model, the package's LANES or the
+generator changes.
+
+A case file is a list of 64-bit words for ``$readmemh``. It holds up to eight configurations
+(CORR_SHIFT, MAX_PICKS, SINR_MIN and the 32 noise floors) and up to 256 subband records. A
+record gives the est_tuser value, the frame length, the first sample word (for the rest of a
+frame cut by a core reset), the generator seed, per-user shifts and modes, up to two est_tuser
+changes, the actions before the frame (drain, core reset, commit) and the expected beats under
+up to four configurations.
+
+The estimate samples are not stored. The testbench and the generator both produce them with the
+32-bit xorshift generator of the specification (section Verification), one value per user slot
+in beat order. A user's mode can replace its value by the previous slot's value, by that value
+with I and Q swapped, or by that value with its low 12 bits of I and Q randomized, which gives
+correlated users and large leakage terms. A constant mode gives the same I and Q on every
+sample. Slots of users at or above U carry random data.
+
+Checks
+------
+
+Results leave in the order in which frames ended, so the testbench queues each frame at its
+``est_tlast`` transfer and compares the result stream against the head of the queue. A core
+reset empties the queue at the edge from which ``res_tvalid`` must be 0. A record may list
+several configurations when a commit can land near its accumulation. Each beat removes the
+configurations that it does not match, and a subband fails when none is left. The commit rules
+of the interface (section Configuration commit) narrow the list before the first beat:
+
+* a subband whose last estimate beat is transferred more than 2 pclk cycles after a COMMIT
+  write can only use that set or a later one,
+* a set cannot be used by a subband whose first result beat came before the set's COMMIT write,
+* a subband never uses an older set than an earlier subband did.
+
+Other checks run in every cycle as immediate assertions:
+
+* ``res_tvalid``, ``res_tdata`` and ``res_tlast`` hold while ``res_tvalid`` is 1 and
+  ``res_tready`` is 0,
+* ``est_tready`` and ``res_tvalid`` are 0 from the second clk_core edge after ``core_rst_n``
+  falls, and ``est_tready`` is still 0 in the first two edges after it rises,
+* ``apb_pready`` is 0 while the synchronized APB reset is applied and 1 otherwise, and ``irq``
+  is 0 during the APB reset,
+* no control output of either stream, ``irq`` or ``apb_pslverr`` is unknown after reset,
+* no result beat names a user at or above its U.
+
+APB reads are compared with a model of the editable registers. Every STATUS read is checked
+against the stream: CORE_BUSY must be 1 when a frame has been in flight for the last 8 pclk
+cycles and 0 when none has, and CONFIG_STAGED must be 1 more than 6 pclk cycles after
+``est_tready`` rose and 0 during a long core reset. ``irq`` is compared with ERROR
+and IRQ_ENABLE three pclk cycles after ERROR reaches an expected value and after every clear. Each SUBBAND_COUNT read must lie
+between the lowest and highest completed-subband counts of the last 14 pclk cycles and must not
+go back between resets.
+
+Runs
+----
+
+The runs are selected by plusargs. Wall times are those of the Verilator runs on the RTL with
+LANES 8, in the bench check of the sign-off command on a machine shared with other jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 62 10
+
+   * - run
+     - finding
+     - contents
+     - seconds
+   * - ``+test=workload``
+     -
+     - 32 subbands at U = 16 back to back with ``res_tready`` at 1. Prints
+       ``FIGURE subband_cycles`` (the mean interval between the last result beats of successive
+       subbands), ``FIGURE lanes`` (LANES of the package, from the case file) and
+       ``FIGURE cycles`` (first estimate beat to last result beat).
+     - 1.9
+   * - ``+test=random +seed=N`` (N = 1, 2, 3)
+     -
+     - 24 subbands of random U from 1 to 16 with random data modes. Four random configurations
+       are committed over APB while traffic flows, one of them with a SINR_MIN high enough to
+       give EMPTY beats. Random gaps on ``est_tvalid``, random backpressure on ``res_tready``
+       and background reads of STATUS, ERROR and SUBBAND_COUNT.
+     - 0.5 to 1.3
+   * - ``+test=scale``
+     - R1
+     - U = 1 with I = 4096 and Q = 0, and U = 1 with I = Q = 40, at CORR_SHIFT 14, 15 and 16 with
+       noise floors of 2^16. The strong user's SINR must be 2^16 within one mantissa step at
+       every shift.
+     - 0.2
+   * - ``+test=commit``
+     - R2, R8, R10
+     - 32 subbands at U = 16 with commits written at beat 64 of subband 5, in its estimated
+       accumulation and in its estimated selection. 32 more with ``res_tready`` held at 0 for
+       20,000 cycles, a commit in the hold and a CORR_SHIFT write right after it, which must be
+       refused. A CORR_SHIFT change while the earlier subband is in selection, timed from a
+       measured subband. A core reset after uncommitted edits, which must leave the core on the
+       committed set.
+     - 3.6
+   * - ``+test=errors``
+     - R4, R6, R9, R11
+     - 12 single errors at random pclk phases, each set in ERROR within 16 pclk cycles and
+       cleared by writing 1. Two errors in consecutive cycles. No ERROR bit after a core reset
+       alone or an APB reset alone. Early and missing ``est_tlast``, est_tuser changes and
+       U = 0, 17 and 31 in a sustained stream. A core reset at beats 0, 1, 400 and 1,023 of a
+       U = 16 subband, with the rest of the frame sent after it. 96 one-beat bad subbands sent
+       while ``res_tready`` is 0, until ``est_tready`` stays 0.
+     - 1.6
+   * - ``+test=small``
+     - R5
+     - U = 1, 2, 3, 5 and 13 with MAX_PICKS 8 and SINR_MIN 0, each after a U = 16 subband in the
+       same bank and each as the first subband after a core reset.
+     - 0.6
+   * - ``+test=resets``
+     - R3, R6, R11
+     - Core resets alone during ingest, after a frame and with results held in the FIFO. An APB
+       reset alone in mid-traffic, with a read set up in the cycle of its release. Both resets
+       at their minimum lengths (8 clk_core and 4 pclk cycles), alone and together, each
+       followed by a beat that waits for ``est_tready``. A core reset started in each of 96
+       successive clk_core cycles of a commit, an APB reset in each of 12 pclk cycles of a
+       commit, and resets in 40 positions of an error transfer. Each is followed by traffic
+       that must use the expected set or set the expected ERROR bit.
+     - 1.9
+   * - ``+test=registers``
+     -
+     - Reset values, every field with reserved bits set, range limits, unmapped and unaligned
+       offsets, writes to read-only registers, configuration writes refused during
+       the transfer that a held core reset leaves pending, a write right after COMMIT, and
+       SUBBAND_COUNT after traffic.
+     - 0.3
+
+The ten runs take about 13 seconds together. The workload run gave
+``FIGURE subband_cycles 4372`` and ``FIGURE cycles 141427`` at LANES 8, 20 cycles above
+34816 / LANES against the specification's limit of 400.
+
+Open failures
+-------------
+
+One run fails on the current RTL, and the failure is listed in ``tb/pending``.
+In ``+test=resets`` ``res_tvalid`` is still 1 at the third clk_core edge after ``core_rst_n``
+falls, where the interface (section Resets) gives 0 from the second edge. With ``res_tready`` at 1
+a result beat is transferred in that cycle. The same check fails in every run of the four-state
+simulator, where ``res_tvalid`` is still unknown at that edge of the power-up reset.
