@@ -70,8 +70,8 @@ runs for R7 have not been run yet.
      - ``est_tuser`` is latched at the first beat and the frame ends at ``est_tlast``. A count
        mismatch, a changed ``est_tuser`` or U out of range discards the subband, sets an ERROR
        bit and sends one ERROR result beat.
-     - test=errors (each protocol error once in a sustained run), test=resets (core reset at
-       beats 0, 1, 400 and 1,023)
+     - test=errors (each protocol error once in a sustained run, and core reset at beats 0, 1,
+       400 and 1,023)
    * - R7
      - ``we_in`` of an estimate macro driven from its channel flop at FF. A 30 to 40 ps clock lead
        on the SRAM left -8 to +3 ps of hold slack and spent most of the 60 ps skew limit.
@@ -112,5 +112,5 @@ runs for R7 have not been run yet.
      - Events set pending bits in clk_core, and a four-phase request and acknowledge carries them
        to pclk. Events during a handshake stay pending for the next one, and a reset of either
        side can lose an event in transfer but never makes one.
-     - test=errors (back-to-back events, events at random pclk phases, events around a core
-       reset)
+     - test=errors (back-to-back events, events at random pclk phases), test=resets (either
+       reset during an event transfer)
