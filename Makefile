@@ -1,0 +1,62 @@
+include tools/tools.mk
+-include flow/flow.mk
+
+CONFIG = signoff/bse.toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: synth early early-synth equiv equiv-layout crossings model-test bench ci signoff
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) design.json $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_SUMMARY)
+
+# constraints and taps before routing, on the placed design
+PLACED_DEF ?= $(FLOW_PLACE)/bse.def
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early_syn
+
+# equivalence of the synthesized netlist and the RTL
+equiv: $(SYNTH_NETLIST)
+	$(call EQUIV_RUN,$(RTL_FILES),$(SYNTH_NETLIST),$(SYNTH_HINTS),$(EQUIV_JOB))
+
+# equivalence of the last layout netlist and the RTL, scan outputs aside
+LAYOUT_ODB ?= $(FLOW_ROUTE)/bse.odb
+LAYOUT_NETLIST_DIR = $(SYNTH_DIR)/layout_netlist
+
+equiv-layout: EQUIV_DIR = $(SYNTH_DIR)/equiv_layout
+equiv-layout: $(FLOW_ROUTE)/bse.def
+	mkdir -p $(LAYOUT_NETLIST_DIR)
+	$(call NETLIST_FROM_DB,$(LAYOUT_ODB),$(LAYOUT_NETLIST_DIR)/bse.v)
+	$(call STRIP_SCAN_OUT,$(LAYOUT_NETLIST_DIR)/bse.v,$(LAYOUT_NETLIST_DIR)/bse_without_scan_out.v)
+	$(call EQUIV_RUN,$(RTL_FILES),$(LAYOUT_NETLIST_DIR)/bse_without_scan_out.v,$(SYNTH_HINTS),$(EQUIV_JOB),$(EQUIV_LAYOUT_REF_OPTIONS))
+
+# clock-domain crossings of the placed design
+crossings: $(PLACED_DEF)
+	signoff run $(CONFIG) --only crossings --out build/signoff_crossings
+
+# reference model self-test
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# testbench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# what CI runs on every landing
+ci: model-test synth equiv place early place-check layout equiv-layout crossings bench
+
+# the whole sign-off run
+signoff: layout
+	signoff run $(CONFIG) --out build/signoff

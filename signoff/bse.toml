@@ -1,0 +1,98 @@
+include = "signoff/bse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bse/synth/bse.v"
+def = "build/bse/final/bse.def"
+gds = "build/bse/final/bse.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bse_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the test enables of the inferred clock gates are connected after placement, and the scan ports stand in the RTL with inputs unread and outputs tied low"
+
+# scan chain ports, in both modes
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# every port during shift, with both clocks at 10 ns
+[[timing.port]]
+name = ["est_*", "res_*", "apb_*", "irq", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# resets: each enters a two-flop synchroniser of its own clock and is applied synchronously
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset, synchronised by two flops in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, synchronised by two flops in pclk"
+
+# request and acknowledge of the configuration transfer, the error vector and the counter mirror
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_request*", "u_registers.error_acknowledge*", "u_registers.count_acknowledge*"]
+reason = "four-phase handshakes from pclk, each into a two-flop synchroniser in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_acknowledge*", "u_registers.error_request*", "u_registers.count_request*"]
+reason = "four-phase handshakes from clk_core, each into a two-flop synchroniser in pclk"
+
+# status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.cfg_staged_valid*", "u_store.core_busy*"]
+reason = "CONFIG_STAGED and CORE_BUSY, levels into two-flop synchronisers in pclk"
+
+# held data, taken under the synchronised request
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.committed_config*"]
+reason = "the committed set holds while the request is high; clk_core loads it under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.error_vector*"]
+reason = "the error vector holds while the request is high; pclk takes it under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.count_snapshot*"]
+reason = "the counter snapshot holds while the request is high; pclk takes it under the synchronised request"
+
+# feed points on M9, a 50 um pitch for each rail (written by flow/power_sources.py from the floorplan)
+[power]
+sources.VDD = [["M9", 29.660, 25.000], ["M9", 29.660, 75.000], ["M9", 29.660, 125.000], ["M9", 79.660, 25.000], ["M9", 79.660, 75.000], ["M9", 79.660, 125.000], ["M9", 129.660, 25.000], ["M9", 129.660, 75.000], ["M9", 129.660, 125.000], ["M9", 179.660, 25.000], ["M9", 179.660, 75.000], ["M9", 179.660, 125.000], ["M9", 229.660, 25.000], ["M9", 229.660, 75.000], ["M9", 229.660, 125.000]]
+sources.VSS = [["M9", 54.660, 50.000], ["M9", 54.660, 100.000], ["M9", 54.660, 150.000], ["M9", 104.660, 50.000], ["M9", 104.660, 100.000], ["M9", 104.660, 150.000], ["M9", 154.660, 50.000], ["M9", 154.660, 100.000], ["M9", 154.660, 150.000], ["M9", 204.660, 50.000], ["M9", 204.660, 100.000], ["M9", 204.660, 150.000], ["M9", 244.660, 50.000], ["M9", 244.660, 100.000], ["M9", 244.660, 150.000]]
