@@ -54,3 +54,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BSE_ROOT)/flow/dont_use.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(BSE_ROOT)/flow/layer_rc.tcl
+
+
+# clock tree, routing and GDS settings, kept apart so that a change there reruns no earlier stage
+include $(BSE_ROOT)/flow/clock.mk
+include $(BSE_ROOT)/flow/route.mk

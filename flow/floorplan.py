@@ -15,7 +15,10 @@ ROW_HEIGHT = 0.27
 MACRO_STEP_Y = 0.048
 CHANNEL_WIDTH = 10.0
 CHANNEL_DENSITY = 40
-MACRO_GAP = 0.0
+# memories back to back keep their obstructions apart by more than the wide-metal spacing of M4 (0.072 um)
+MACRO_GAP = 0.2
+# stacked memories leave room for the access wire of a pin next to the joint
+MACRO_STACK_GAP = 0.48
 PIN_EDGE_CLEARANCE = 4.0
 PIN_MIN_PITCH = 0.432
 HORIZONTAL_PIN_LAYER = "M4"
@@ -134,7 +137,7 @@ def place_row(block, channels, correlation, power, core):
     if correlation and power:
         column = micron(block, correlation[0].getMaster().getWidth())
         block_width = 2 * column + CHANNEL_WIDTH
-        block_height = 2 * micron(block, correlation[0].getMaster().getHeight())
+        block_height = 2 * micron(block, correlation[0].getMaster().getHeight()) + MACRO_STACK_GAP
     west = snap_up(x + MACRO_GAP, SITE_WIDTH)
     south = ly
     corner = False
@@ -143,7 +146,7 @@ def place_row(block, channels, correlation, power, core):
         west = snap_down(ux - block_width - CHANNEL_WIDTH, SITE_WIDTH)
         south = snap_down(uy - block_height, MACRO_STEP_Y)
     if correlation and power:
-        half = micron(block, power[0].getMaster().getHeight())
+        half = micron(block, power[0].getMaster().getHeight()) + MACRO_STACK_GAP
         east = snap_up(west + column + CHANNEL_WIDTH, SITE_WIDTH)
         placements.append((power[0], west, south, "MY", "power bank 0"))
         placements.append((correlation[0], west, south + half, "MY", "correlation bank 0"))

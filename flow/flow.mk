@@ -10,6 +10,12 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bse/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_FLOORPLAN = $(abspath $(FLOW_BUILD))/floorplan
 FLOW_PLACE = $(abspath $(FLOW_BUILD))/place
+FLOW_CTS = $(abspath $(FLOW_BUILD))/cts
+FLOW_GRT = $(abspath $(FLOW_BUILD))/grt
+FLOW_ROUTE = $(abspath $(FLOW_BUILD))/route
+FLOW_ECO = $(abspath $(FLOW_BUILD))/eco
+FLOW_FINAL = $(abspath $(FLOW_BUILD))/final
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/bse/base
 
 # DFFHQx4 has no scan twin, and flops stay in LVT; the platform sets this list, so it is given on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
@@ -29,6 +35,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) \
   BSE_NETLIST=$(abspath $(FLOW_NETLIST)) \
   BSE_SDC=$(abspath $(FLOW_SDC)) \
+  BSE_SCAN_FREE=1 \
   BSE_FLOORPLAN_DIR=$(FLOW_FLOORPLAN) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
@@ -37,6 +44,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # database to DEF, in the place-and-route tool that wrote it
 FLOW_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit flow/write_def.tcl
 
+.PHONY: cts cts-report grt route eco final gds layout final-picture
 .PHONY: floorplan floorplan-check power-sources place place-check place-check-fails place-timing place-congestion layout-picture clean-layout
 
 floorplan: $(FLOW_FLOORPLAN)/bse.def
@@ -111,3 +119,106 @@ layout-picture: $(FLOW_PLACE)/bse.def
 
 clean-layout:
 	rm -rf $(FLOW_WORK) $(FLOW_FLOORPLAN) $(FLOW_PLACE)
+
+# clock tree, from the placed database; the hooks hang the memories on the tree and repair timing at both corners
+cts: $(FLOW_CTS)/bse.def
+
+FLOW_CTS_INPUTS = flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl
+
+$(FLOW_CTS)/bse.def: $(FLOW_PLACE)/bse.def $(FLOW_CTS_INPUTS)
+	$(FLOW_MAKE) clean_cts
+	cp $(FLOW_PLACE)/bse.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_PLACE)/bse.sdc $(FLOW_RESULTS)/3_place.sdc
+	$(FLOW_MAKE) do-cts
+	mkdir -p $(FLOW_CTS)
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_CTS)/bse.odb
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CTS)/bse.sdc
+	$(call FLOW_WRITE_DEF,$(FLOW_CTS)/bse.odb,$@)
+	$(MAKE) --no-print-directory cts-report
+
+# insertion delay and skew over every sink, memories included, at the slow corner: before the memories join the tree and after repair
+FLOW_CLOCK_LIMITS = INSERTION_LIMIT=380 SKEW_LIMIT=60 GATE_LEVEL_LIMIT=2
+FLOW_CLOCK_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) $(FLOW_CLOCK_LIMITS) ODB_FILE=$(1) SDC_FILE=$(2) REPORT_FILE=$(3) \
+  ROUTED=$(4) $(PNR_EXE) -exit scripts/clock_skew.tcl
+
+FLOW_STAGE_REPORT = PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(1) SDC_FILE=$(2) ROUTED=$(3) \
+  $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/report_stage.tcl > $(4)
+
+cts-report:
+	-$(call FLOW_CLOCK_REPORT,$(FLOW_RESULTS)/4_1_tree.odb,$(FLOW_RESULTS)/4_1_tree.sdc,$(FLOW_CTS)/clock_tree_before_repair.txt,0) > /dev/null
+	-$(call FLOW_CLOCK_REPORT,$(FLOW_CTS)/bse.odb,$(FLOW_CTS)/bse.sdc,$(FLOW_CTS)/clock_tree.txt,0) > /dev/null
+	-$(call FLOW_STAGE_REPORT,$(FLOW_CTS)/bse.odb,$(FLOW_CTS)/bse.sdc,0,$(FLOW_CTS)/timing.txt)
+	cat $(FLOW_CTS)/clock_tree.txt
+
+# global route, with repair on the routes' parasitics
+grt: $(FLOW_GRT)/bse.def
+
+$(FLOW_GRT)/bse.def: $(FLOW_CTS)/bse.def flow/route.mk flow/fastroute.tcl
+	$(FLOW_MAKE) clean_route
+	cp $(FLOW_CTS)/bse.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_CTS)/bse.sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(FLOW_MAKE) do-5_1_grt
+	mkdir -p $(FLOW_GRT)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_GRT)/bse.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_GRT)/bse.sdc
+	cp $(FLOW_REPORTS)/congestion*.rpt $(FLOW_GRT)/ 2>/dev/null || true
+	$(call FLOW_WRITE_DEF,$(FLOW_GRT)/bse.odb,$@)
+
+# detailed route, antenna check and filler cells
+route: $(FLOW_ROUTE)/bse.def
+
+$(FLOW_ROUTE)/bse.def: $(FLOW_GRT)/bse.def
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_GRT)/bse.odb $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_GRT)/bse.sdc $(FLOW_RESULTS)/5_1_grt.sdc
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(FLOW_ROUTE)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE)/bse.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROUTE)/bse.sdc
+	cp $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/drt_antennas.log $(FLOW_ROUTE)/ 2>/dev/null || true
+	$(call FLOW_WRITE_DEF,$(FLOW_ROUTE)/bse.odb,$@)
+	-$(call FLOW_STAGE_REPORT,$(FLOW_ROUTE)/bse.odb,$(FLOW_ROUTE)/bse.sdc,1,$(FLOW_ROUTE)/timing.txt)
+
+# repair on the extracted routes, as rounds of incremental routing; it reports even where nothing is left to repair
+FLOW_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+FLOW_ECO_SETTINGS = ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_ROUNDS=2
+
+eco: $(FLOW_ECO)/bse.def
+
+$(FLOW_ECO)/bse.def: $(FLOW_ROUTE)/bse.def flow/eco.tcl
+	mkdir -p $(FLOW_ECO)
+	PLATFORM_DIR=$(FLOW_PLATFORM) DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" $(FLOW_ECO_SETTINGS) \
+	  ECO_INPUT=$(FLOW_ROUTE)/bse.odb ECO_SDC=$(FLOW_ROUTE)/bse.sdc \
+	  ECO_OUTPUT=$(FLOW_ECO)/bse.odb ECO_OUTPUT_SDC=$(FLOW_ECO)/bse.sdc \
+	  ECO_REPORT=$(FLOW_ECO)/eco_report.txt ECO_DRC_REPORT=$(FLOW_ECO)/drc.rpt \
+	  $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/eco.tcl > $(FLOW_ECO)/eco.log 2>&1
+	$(call FLOW_WRITE_DEF,$(FLOW_ECO)/bse.odb,$@)
+	head -n 5 $(FLOW_ECO)/eco_report.txt
+
+# final report, netlist and GDS from the repaired database
+final: $(FLOW_FINAL)/bse.gds
+
+gds: final
+
+$(FLOW_FINAL)/bse.gds: $(FLOW_ECO)/bse.def flow/route.mk
+	rm -f $(FLOW_RESULTS)/6_*
+	cp $(FLOW_ECO)/bse.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_ECO)/bse.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL)/bse.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/bse.sdc
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/bse.v
+	$(call FLOW_WRITE_DEF,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.def)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+	-$(call FLOW_STAGE_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,1,$(FLOW_FINAL)/timing.txt)
+	-$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree.txt,1) > /dev/null
+
+# every stage from the netlist to the GDS, and its picture
+layout: $(FLOW_FINAL)/bse.gds
+	$(MAKE) --no-print-directory final-picture
+
+final-picture: $(FLOW_FINAL)/bse.gds
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_FINAL)/bse.def IMAGE_FILE=$(FLOW_FINAL)/bse.png \
+	  LEF_FILES="$(FLOW_LEFS)" $(FLOW_PICTURE) scripts/layout_picture.tcl

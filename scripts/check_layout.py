@@ -64,11 +64,15 @@ def signal_inputs(inst):
 
 def is_repeater(inst):
     name = inst.getMaster().getName()
-    return re.match(r"(BUF|INV|HB)", name) is not None and len(signal_inputs(inst)) == 1
+    return re.match(r"(BUF|INV|CKINV|HB)", name) is not None and len(signal_inputs(inst)) == 1
 
 
-def sinks(net, seen=None):
-    # loads of a net, through buffers and inverters
+def is_inverter(inst):
+    return re.match(r"(INV|CKINV)", inst.getMaster().getName()) is not None
+
+
+def sinks(net, seen=None, inverted=False, parity=None):
+    # loads of a net, through buffers and inverters; parity, if given, gets each pin's inversion
     seen = seen if seen is not None else set()
     result = []
     if net is None or net.getName() in seen:
@@ -83,9 +87,11 @@ def sinks(net, seen=None):
         inst = iterm.getInst()
         if is_repeater(inst):
             output = output_iterm(inst)
-            result.extend(sinks(output.getNet() if output else None, seen))
+            result.extend(sinks(output.getNet() if output else None, seen, inverted != is_inverter(inst), parity))
         else:
             result.append(("pin", iterm))
+            if parity is not None:
+                parity[iterm.getInst().getName() + "/" + iterm.getMTerm().getName()] = inverted
     return result
 
 
@@ -108,7 +114,7 @@ def source(net):
             continue
         if not is_repeater(inst):
             return None, inverted
-        if name.startswith("INV"):
+        if is_inverter(inst):
             inverted = not inverted
         net = signal_inputs(inst)[0].getNet()
     return None, inverted
@@ -301,8 +307,11 @@ def check_scan(block):
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
     check(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:3]}")
     scan_enable = block.findBTerm("scan_en").getNet()
-    enabled = {iterm.getInst().getName() for kind, iterm in sinks(scan_enable) if kind == "pin"
+    parity = {}
+    enabled = {iterm.getInst().getName() for kind, iterm in sinks(scan_enable, parity=parity) if kind == "pin"
                and iterm.getMTerm().getName() == "SE"}
+    inverted = sorted(name for name, value in parity.items() if value and name.endswith("/SE"))
+    check(not inverted, f"scan: {len(inverted)} enables behind an odd number of inverters, such as {inverted[:3]}")
     gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
     missing = [inst.getName() for inst in flops + gates if inst.getName() not in enabled
                and not inst.getMaster().getName().startswith("DFF")]

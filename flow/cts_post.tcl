@@ -1,0 +1,106 @@
+set block [ord::get_db_block]
+
+# leaf nets of the tree below a clock net, through its buffers
+proc clock_leaf_nets { net } {
+  set leaves {}
+  set has_register 0
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|HB)} $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        lappend leaves {*}[clock_leaf_nets $output]
+      }
+    } elseif { [regexp {^(DFF|SDF)} $master] } {
+      set has_register 1
+    }
+  }
+  if { $has_register } {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc term_center { term } {
+  set box [$term getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# memory clock pins: each gets its own buffer on the branch that feeds the leaf buffer of its nearest channel registers,
+# so that it is clocked with those registers; a memory clock pin loads 25 fF, some forty register clock pins, so that buffer
+# is the strongest of the tree
+set memory_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set memory_index 0
+foreach memory_name [lsort [dict keys $::memory_clock_nets]] {
+  set memory [$block findInst $memory_name]
+  set clock_pin [$memory findITerm clk]
+  set clock_net [$block findNet [dict get $::memory_clock_nets $memory_name]]
+  lassign [term_center $clock_pin] pin_x pin_y
+
+  set best_net ""
+  set best_distance ""
+  foreach leaf [clock_leaf_nets $clock_net] {
+    foreach term [$leaf getITerms] {
+      if { [$term isOutputSignal] || ![regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]] } {
+        continue
+      }
+      lassign [term_center $term] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best_distance == "" || $distance < $best_distance } {
+        set best_distance $distance
+        set best_net $leaf
+      }
+    }
+  }
+  if { $best_net == "" } {
+    set best_net $clock_net
+  }
+
+  set driver ""
+  foreach term [$best_net getITerms] {
+    if { [$term isOutputSignal] } {
+      set driver [$term getInst]
+    }
+  }
+  if { $driver != "" && [regexp {^BUF} [[$driver getMaster] getName]] } {
+    set branch [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $memory_buffer "clock_memory_buffer_$memory_index"]
+    set memory_net [odb::dbNet_create $block "clock_memory_net_$memory_index"]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $memory_net
+    $clock_pin connect $memory_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "memory $memory_name: [[$buffer getMaster] getName] beside [$driver getName] on [$branch getName], nearest register [expr { $best_distance / 1000.0 }] um"
+  } else {
+    $clock_pin connect $best_net
+    puts "memory $memory_name: on [$best_net getName]"
+  }
+  incr memory_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(BSE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup at the slow corner and hold at both, memory inputs included
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
