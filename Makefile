@@ -1,5 +1,7 @@
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/metrics.mk
+-include tests/checks.mk
 
 CONFIG = signoff/bse.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
