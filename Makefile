@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: synth early early-synth equiv equiv-layout crossings model-test bench ci signoff
+.PHONY: synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci signoff
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -48,6 +48,19 @@ equiv-layout: $(FLOW_ROUTE)/bse.def
 crossings: $(PLACED_DEF)
 	signoff run $(CONFIG) --only crossings --out build/signoff_crossings
 
+# negative slack and router violations of the final layout, unless signoff/pending lists them
+route-check: $(FLOW_FINAL)/bse.gds
+	python3 scripts/check_slack.py --timing $(FLOW_FINAL)/timing.txt --drc $(FLOW_ROUTE)/5_route_drc.rpt
+
+# the check must fail on a negative slack
+route-check-fails: $(FLOW_FINAL)/bse.gds
+	sed -e 's/^worst slack max .*/worst slack max -3.0/' $(FLOW_FINAL)/timing.txt > $(FLOW_FINAL)/timing_bad.txt
+	! python3 scripts/check_slack.py --timing $(FLOW_FINAL)/timing_bad.txt --drc $(FLOW_ROUTE)/5_route_drc.rpt
+
+# macros, supplies, taps and routing of the final layout
+layout-checks: $(FLOW_FINAL)/bse.gds
+	signoff run $(CONFIG) --only placement,macros,grid,routing --out build/signoff_layout
+
 # reference model self-test
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -57,7 +70,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
 # what CI runs on every landing
-ci: model-test synth equiv place early place-check layout equiv-layout crossings bench
+ci: model-test synth equiv place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings bench
 
 # the whole sign-off run
 signoff: layout

@@ -96,3 +96,8 @@ reason = "the counter snapshot holds while the request is high; pclk takes it un
 [power]
 sources.VDD = [["M9", 29.660, 25.000], ["M9", 29.660, 75.000], ["M9", 29.660, 125.000], ["M9", 79.660, 25.000], ["M9", 79.660, 75.000], ["M9", 79.660, 125.000], ["M9", 129.660, 25.000], ["M9", 129.660, 75.000], ["M9", 129.660, 125.000], ["M9", 179.660, 25.000], ["M9", 179.660, 75.000], ["M9", 179.660, 125.000], ["M9", 229.660, 25.000], ["M9", 229.660, 75.000], ["M9", 229.660, 125.000]]
 sources.VSS = [["M9", 54.660, 50.000], ["M9", 54.660, 100.000], ["M9", 54.660, 150.000], ["M9", 104.660, 50.000], ["M9", 104.660, 100.000], ["M9", 104.660, 150.000], ["M9", 154.660, 50.000], ["M9", 154.660, 100.000], ["M9", 154.660, 150.000], ["M9", 204.660, 50.000], ["M9", 204.660, 100.000], ["M9", 204.660, 150.000], ["M9", 244.660, 50.000], ["M9", 244.660, 100.000], ["M9", 244.660, 150.000]]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above 23, so the top byte of the write data is reserved and ignored"

@@ -1,0 +1,180 @@
+Tilefish-BSE runs
+=================
+
+Each row is one run of the flow that decided something. Slack is in ps at SS (setup) and FF
+(hold), from the flow's own timing report of that stage, with the 5% derate and the specified
+uncertainty. Figures before detailed routing use placement or global-route parasitics. Area is
+the design area with the macros, and utilization is over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 8 9 9 9 12 19
+
+   * - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - area (um^2)
+     - decided
+   * - syn-lanes
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - LANES = 8
+   * - place-1
+     - placement
+     - +21.3
+     - 0
+     -
+     - 318
+     -
+     -
+     - soft blockages over the channels
+   * - place-2
+     - placement
+     - +15.0
+     - 0
+     - ideal clocks
+     - 18
+     -
+     - 27,306
+     - floorplan kept
+   * - grt-1
+     - global route
+     -
+     -
+     -
+     - 86
+     -
+     - 28,686
+     - lower M4 to M7 reserve
+   * - grt-2
+     - global route
+     - +18.0
+     - 0
+     - +10.0
+     - 0
+     -
+     - 28,617
+     - start detailed routing
+   * - route-1
+     - detailed route
+     - +18.8
+     - 0
+     - +8.2
+     - 0
+     - 7
+     - 28,617
+     - gaps between macros
+   * - route-2
+     - GDS
+     - +13.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 28,626
+     - memory clock buffers, skew bound 25 ps
+   * - final
+     - GDS
+     - +8.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 28,842
+     - sign-off candidate
+
+syn-lanes
+---------
+
+The first synthesis of the full RTL at 709 ps gave these logic cell counts (buffers and ties
+aside), with the other figures at synthesis. Eight lanes come nearest the planned 80,000 cells,
+and LANES was set to 8. The gated-flop share already sat under 90% here, because the pclk
+configuration registers were left without an inferred gate.
+
+=====  ===========  ======  ============  =====
+LANES  logic cells  flops   gated flops   SLVT
+=====  ===========  ======  ============  =====
+2      42,165       11,437  85.0%         14.2%
+3      47,309       12,190  85.9%         15.2%
+4      53,180       12,943  86.7%         16.9%
+5      58,736       13,696  87.4%         16.9%
+6      64,173       14,448  88.1%         20.1%
+7      69,902       15,200  88.6%         18.5%
+8      73,136       15,953  89.2%         16.7%
+=====  ===========  ======  ============  =====
+
+place-1 and place-2
+-------------------
+
+The first placement overflowed 318 global-route tracks, mostly on M6 inside channel c1. The
+placer had filled c1 with the lanes' operand-select logic (1,991 cells and 827 buffers) and c3
+with multiplier logic, so the channels' own capture and write-data registers competed with them
+for the tracks at the channel mouths. Soft blockages at 40% density over the five channels kept
+that logic in the north band. The channels then held 8 to 12% of cells, mostly their own
+registers, overflow fell to 18 tracks and setup slack rose from +21.3 to +26.1 ps on the same
+netlist. On the netlist of the LANES = 8 synthesis the placed slack was +15.0 ps with no
+negative endpoint, inside the trial target of -35 ps. The worst paths were logic-bound:
+
+========================================================  =====================  =======
+start                                                     end                    slack
+========================================================  =====================  =======
+u_select.u_sinr.u_reciprocal.lookup_offset[4]             out_reciprocal[13]     +15.0
+u_select.u_sinr.multiplier_odd[2]                         odd_low[30]            +16.9
+g_lane[1].u_lane.b_q[1]                                   part_iq_low_q[19]      +18.7
+========================================================  =====================  =======
+
+grt-1 and grt-2
+---------------
+
+With the platform's routing reserve of 0.25 on M2 to M7, global routing left 86 tracks of
+overflow on 85 edges, 62 of them on M4 over the lanes, while M4 was 33% and M5 17% used overall.
+The overflow was local, so the reserve on M4 to M7 was lowered to 0.15 with more congestion
+iterations. Overflow went to 0 on every layer.
+
+route-1
+-------
+
+Detailed routing converged to 7 violations and stopped. Five were M4 spacing between memories
+placed back to back, whose obstructions stood 0.020 um apart because the macro x was snapped to
+the 0.054 um site after a zero gap. Two were at the joint of a stacked correlation and power
+memory, where the first pin's access wire met the memory below. The floorplan now leaves 0.2 to
+0.254 um between memories side by side and 0.48 um between stacked ones, and the next route was
+clean.
+
+route-2 and final
+-----------------
+
+On route-2 the clock skew measured over every sink with the memory clock pins was 63.7 ps,
+over the 60 ps limit, because the memories' clock pins arrived late. Each memory clock pin now
+has its own BUFx16f on the branch of its channel's registers, and the tree builder's skew bound
+is 25 ps. Skew came to 49.8 ps with insertion at most 320.9 ps.
+
+The final layout was rebuilt from the netlist with the res_tvalid reset mask. Its figures, from
+the flow's reports (build/bse/final/timing.txt, clock_tree.txt):
+
+==========================================  ==========================
+item                                        value
+==========================================  ==========================
+setup WNS, TNS (SS, extracted)              +8.7 ps, 0
+hold WNS (FF, func and shift)               +6.4 ps
+memory inputs, hold at FF (1,400 pins)      +12.9 ps worst
+clk_core insertion max, mean, min (SS)      365.0, 336.1, 318.2 ps
+clk_core skew over 14,289 sinks             46.8 ps
+pclk insertion, skew                        166.5 ps, 8.0 ps
+router violations, overflow                 0, 0
+hold buffers, clock buffers                 11,513, 2,071 (route-2)
+==========================================  ==========================
+
+Insertion delay is inside the 380 ps limit but about 45 ps later than route-2 and over the
+340 ps design target. The cause has not been found. The ECO stage found nothing to repair and
+ran no round. A forced round with a 12 ps hold margin added 3,066 hold buffers and routed clean
+in 33 s, which shows that the stage works.
