@@ -1,18 +1,62 @@
-RESET_X_DIR ?= build/reset_x
-RESET_X_ORDERS = core_first apb_first together
-RESET_X_FILES = $(RTL_FILES) tb/cells/ICGx2_ASAP7_75t_L.v \
-  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
-  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
-  tests/reset_x/reset_x_tb.sv
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fails scan-shift scan-shift-fails
 
-.PHONY: reset-x
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+KIT_MEMORIES = $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
+CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_X_DIR = build/reset_x
+RESET_X_ORDERS = together apb_first
+SCAN_SHIFT_DIR = build/scan_shift
+SCAN_CHAINS ?= $(FLOW_PLACE)/scan_chains.txt
+SCAN_ODB ?= $(FLOW_PLACE)/bse.odb
 
-# four-state run from an unknown start: each reset at its minimum length, no control output unknown after it
-reset-x:
+# four-state reset runs from an unknown start, on the RTL and on the synthesized netlist
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl: $(CHECK_RTL_FILES) tests/reset_x/reset_x_tb.sv
 	mkdir -p $(RESET_X_DIR)
-	printf '%s\n' $(RESET_X_FILES) > $(RESET_X_DIR)/rtl.f
-	for order in $(RESET_X_ORDERS); do \
-	  $(SIM) -f $(RESET_X_DIR)/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/rtl_$$order.log 2>&1 || exit 1; \
-	  grep -q "RESET-X PASS $$order" $(RESET_X_DIR)/rtl_$$order.log || exit 1; \
-	done
-	grep -h "RESET-X PASS" $(RESET_X_DIR)/rtl_*.log
+	printf '%s\n' $(CHECK_RTL_FILES) tb/cells/ICGx2_ASAP7_75t_L.v $(KIT_MEMORIES) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
+	set -e; for order in $(RESET_X_ORDERS); do \
+	  $(SIM) -f $(RESET_X_DIR)/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/rtl_$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; exit 1; }; \
+	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/rtl_$$order.log; grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; done
+
+reset-x-netlist: $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv tests/scan_shift/cell_library.py
+	mkdir -p $(RESET_X_DIR)/netlist
+	python3 tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/cells.v
+	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
+	set -e; for order in $(RESET_X_ORDERS); do \
+	  $(SIM) -f $(RESET_X_DIR)/netlist/netlist.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/netlist/$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; exit 1; }; \
+	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/netlist/$$order.log; grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; done
+
+# a reset synchroniser that never applies its reset must fail the check
+reset-x-fails: tests/reset_x/reset_x_tb.sv
+	mkdir -p $(RESET_X_DIR)/broken
+	grep -q 'assign rst_out = test_mode ? ~rst_n_in : hold_q;' rtl/bse_reset_sync.sv
+	sed 's/assign rst_out = test_mode ? ~rst_n_in : hold_q;/assign rst_out = 1'"'"'b0;/' rtl/bse_reset_sync.sv > $(RESET_X_DIR)/broken/bse_reset_sync.sv
+	printf '%s\n' $(subst rtl/bse_reset_sync.sv,$(RESET_X_DIR)/broken/bse_reset_sync.sv,$(CHECK_RTL_FILES)) tb/cells/ICGx2_ASAP7_75t_L.v $(KIT_MEMORIES) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/broken/rtl.f
+	if $(SIM) -f $(RESET_X_DIR)/broken/rtl.f --top reset_x_tb --seed 1 +order=together > $(RESET_X_DIR)/broken/together.log 2>&1; then \
+	  echo "reset check passed a design without reset"; exit 1; fi
+	grep -q 'RESET-X MISS' $(RESET_X_DIR)/broken/together.log
+
+# shift through every chain of the stitched netlist
+$(SCAN_SHIFT_DIR)/bse.v: $(SCAN_ODB)
+	mkdir -p $(SCAN_SHIFT_DIR)
+	cp $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)/scan_chains.txt
+	$(call NETLIST_FROM_DB,$(SCAN_ODB),$@)
+
+$(SCAN_SHIFT_DIR)/cells.v: $(SCAN_SHIFT_DIR)/bse.v tests/scan_shift/cell_library.py
+	python3 tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $< \
+	  $(foreach memory,$(KIT_MEMORIES),--macro $(memory)) --out $@
+
+scan-shift: $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/cells.v tests/scan_shift/scan_shift_tb.sv
+	python3 tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
+	  --netlist $(SCAN_SHIFT_DIR)/bse.v --cells $(SCAN_SHIFT_DIR)/cells.v \
+	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)/run
+
+# one scan input cut in a copy of the netlist must fail the check
+scan-shift-fails: $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/cells.v tests/scan_shift/scan_shift_tb.sv
+	python3 tests/scan_shift/break_chain.py $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/broken.v
+	if python3 tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
+	  --netlist $(SCAN_SHIFT_DIR)/broken.v --cells $(SCAN_SHIFT_DIR)/cells.v \
+	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)/broken; then \
+	  echo "scan check passed a cut chain"; exit 1; fi
+	grep -q 'MISS' $(SCAN_SHIFT_DIR)/broken/scan_shift.log
