@@ -251,7 +251,8 @@ item                core_rst_n alone                       presetn alone
 minimum length      8 clk_core cycles                      4 pclk cycles
 est_tready          0 from the second clk_core edge        unaffected
                     after the fall, until a configuration
-                    is staged after the rise
+                    is staged after the rise, at least
+                    127 clk_core cycles later
 res_tvalid          0 from the second clk_core edge        unaffected
                     after the fall until after the rise
 subbands in flight  lost, results in the FIFO included     continue with the staged set
@@ -267,7 +268,8 @@ irq                 follows ERROR                          0
 ==================  =====================================  =====================================
 
 With both resets together, every register returns to its reset value. After both end, the reset
-configuration is transferred and ``est_tready`` rises. An APB access in the first pclk cycle after
+configuration is transferred and ``est_tready`` rises. At power-up both resets must be asserted
+together, for at least their minimum lengths, with pclk at most 30 ns. An APB access in the first pclk cycle after
 the APB reset ends, and an estimate beat in the first cycle in which ``est_tready`` is 1 after a
 core reset, are served normally.
 

@@ -388,6 +388,14 @@ With both resets applied together, both domains return to reset. After both end,
 configuration is transferred and ``est_tready`` rises. The handshakes tolerate either side being
 reset in any cycle. The interface document gives the outcome for each case.
 
+After a core reset ends, clk_core waits 127 clk_core cycles (90 ns) before it takes a
+configuration request or starts an error or counter handshake. The wait covers the three pclk
+cycles in which the pclk side can still act on a handshake from before the reset. It also covers
+power-up, where both resets must be asserted together: the core reset ends first, and the request
+flop in pclk holds an unknown value until ``presetn`` has been synchronized and applied, which
+takes 3 pclk cycles. With 10 cycles of core reset and synchronizer, the wait holds for pclk
+periods up to 30 ns.
+
 Modes
 -----
 
@@ -413,9 +421,12 @@ levels of gating below the root.
 * Unit gates near the root serve ingest, fetch, each lane, store, the SINR estimator with
   selection, and the writer. Each is closed when its unit is idle.
 * Fine gates are inferred by synthesis on register groups with enables.
+* In pclk, the editable configuration registers have a gate that opens for a configuration
+  write or the reset, and the committed copy a gate that opens only in the cycle that loads it.
 * The reset synchronizers, the synchronizers of the crossings and the gate-enable registers are
-  never gated. A gate's enable comes from a register on the ungated clock or from a signal
-  registered one cycle ahead of the first load.
+  never gated. In clk_core, a gate's enable comes from a register on the ungated clock or from a
+  signal registered one cycle ahead of the first load. In pclk, the two enables are decoded from
+  the APB access, which leaves most of the 10 ns period.
 * A lane's operand registers load only valid samples of a live pass for that lane, so the
   multiplier inputs of unused lanes and of empty cycles hold still.
 * No gate or isolation cell adds a cycle to the pick loop.

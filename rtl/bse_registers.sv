@@ -5,9 +5,7 @@ module bse_registers
   input  logic        preset,
   input  logic        clk,
   input  logic        rst,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        test_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -178,8 +176,24 @@ module bse_registers
   assign error_clear = (write_accept && select_error) ? apb_pwdata[2:0] : 3'b000;
   assign irq_enable_next = (write_accept && select_irq_enable) ? apb_pwdata[2:0] : irq_enable;
 
-  // editable registers
-  always_ff @(posedge pclk) begin
+  // editable registers, behind a clock gate that opens for a configuration write and in reset
+  logic editable_enable;
+  logic editable_clock;
+
+  assign editable_enable = preset
+                        || (write_accept && select_corr_shift)
+                        || (write_accept && select_max_picks)
+                        || (write_accept && select_sinr_min)
+                        || (write_accept && select_noise_floor);
+
+  bse_clock_gate u_editable_gate (
+    .clk     (pclk),
+    .en      (editable_enable),
+    .test_en (test_en),
+    .gclk    (editable_clock)
+  );
+
+  always_ff @(posedge editable_clock) begin
     if (preset) begin
       editable_config <= CONFIG_RESET;
     end
@@ -252,7 +266,17 @@ module bse_registers
                        && !config_acknowledge_sync
                        && config_reload;
 
-  always_ff @(posedge pclk) begin
+  // the committed copy is clocked only in the cycle that loads it
+  logic committed_clock;
+
+  bse_clock_gate u_committed_gate (
+    .clk     (pclk),
+    .en      (committed_load),
+    .test_en (test_en),
+    .gclk    (committed_clock)
+  );
+
+  always_ff @(posedge committed_clock) begin
     if (committed_load) begin
       committed_config <= editable_config;
     end
@@ -385,10 +409,13 @@ module bse_registers
     .q(count_acknowledge_sync)
   );
 
-  // configuration transfer, clk_core side
+  // configuration transfer, clk_core side. The copy waits for the hold-off below, so that a
+  // core reset that ends before presetn has cleared the pclk request (both resets asserted
+  // together at power-up) never takes a request that pclk did not make.
   logic config_copy;
+  logic handshake_ready;
 
-  assign config_copy = !rst && config_request_sync && !config_acknowledge;
+  assign config_copy = handshake_ready && config_request_sync && !config_acknowledge;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -413,10 +440,10 @@ module bse_registers
   end
 
   // After a core reset the pclk side may still act on the last request for up to three pclk
-  // cycles. New error and count requests wait 127 clk_core cycles (90 ns) so that the held
-  // vectors never change while pclk can still sample them.
+  // cycles. New error and count requests, and the configuration copy, wait 127 clk_core cycles
+  // (90 ns) so that the held vectors never change while pclk can still sample them, and so
+  // that a request is only taken once presetn, asserted with core_rst_n, has cleared it.
   logic [HOLDOFF_WIDTH-1:0] holdoff;
-  logic                     handshake_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
