@@ -225,6 +225,8 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
 lappend chains [snake [units $domain_flops(pclk,0) $followers] $band]
 
 # stitch: scan_in[k], the flops, scan_out[k]; SDFH has QN alone, so each link inverts
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -246,12 +248,26 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
       set last $member
     }
   }
+  # the port gets a buffer of its own at its pin, since the flow buffered the ports before the
+  # chains existed
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
-  $port connect $previous
   remove_dead $old
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  $port connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr { min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth]) }]
+  set y [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts $report "chain $chain: $length flops, from scan_in\[$chain\] to scan_out\[$chain\], last [$last getName]"
   utl::report "Scan chain $chain: $length flops"
 }
 close $report
+
+# supplies of the port buffers
+global_connect
