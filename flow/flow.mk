@@ -44,7 +44,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # database to DEF, in the place-and-route tool that wrote it
 FLOW_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit flow/write_def.tcl
 
-.PHONY: cts cts-report grt route eco final gds layout final-picture
+.PHONY: cts cts-report grt route eco final gds layout final-picture views
 .PHONY: floorplan floorplan-check power-sources place place-check place-check-fails place-timing place-congestion layout-picture clean-layout
 
 floorplan: $(FLOW_FLOORPLAN)/bse.def
@@ -222,3 +222,22 @@ layout: $(FLOW_FINAL)/bse.gds
 final-picture: $(FLOW_FINAL)/bse.gds
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_FINAL)/bse.def IMAGE_FILE=$(FLOW_FINAL)/bse.png \
 	  LEF_FILES="$(FLOW_LEFS)" $(FLOW_PICTURE) scripts/layout_picture.tcl
+
+# hand-off views: GDS, LEF, netlist, SPEF, func and shift SDC, and Liberty at SS, TT and FF
+VIEW_DIR = build/views
+VIEW_CORNERS = SS TT FF
+
+views: $(VIEW_DIR)/bse_SS.lib
+
+$(VIEW_DIR)/bse_SS.lib: $(FLOW_FINAL)/bse.gds flow/write_views.tcl constraints/bse_func.sdc constraints/bse_shift.sdc
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	cp $(FLOW_FINAL)/bse.gds constraints/bse_func.sdc constraints/bse_shift.sdc $(VIEW_DIR)/
+	grep -v '^set_driving_cell' constraints/bse_func.sdc > $(VIEW_DIR)/model.sdc
+	set -e; for corner in $(VIEW_CORNERS); do \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(FLOW_FINAL)/bse.odb SDC_FILE=$(VIEW_DIR)/model.sdc \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/write_views.tcl \
+	    > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	rm $(VIEW_DIR)/model.sdc
+	ls $(VIEW_DIR)
