@@ -67,7 +67,7 @@ model-test:
 
 # testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # what CI runs on every landing
 ci: model-test synth equiv place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings bench
