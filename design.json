@@ -63,6 +63,7 @@
       "+test=errors",
       "+test=small",
       "+test=resets",
+      "+test=test_mode",
       "+test=registers"
     ]
   },

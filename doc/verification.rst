@@ -62,7 +62,14 @@ Other checks run in every cycle as immediate assertions:
 * ``apb_pready`` is 0 while the synchronized APB reset is applied and 1 otherwise, and ``irq``
   is 0 during the APB reset,
 * no control output of either stream, ``irq`` or ``apb_pslverr`` is unknown after reset,
-* no result beat names a user at or above its U.
+* no result beat names a user at or above its U,
+* with ``test_mode`` at 1, ``est_tready`` and ``res_tvalid`` are 0 at every clk_core edge at
+  which ``core_rst_n`` is 0, and ``apb_pready`` equals ``presetn`` at every pclk edge, because
+  each reset synchronizer then passes its port straight through.
+
+A result beat must be offered while ``res_tready`` is 0, since an AXI4-Stream master may not
+wait for ``tready`` before it asserts ``tvalid``. The runs that hold ``res_tready`` at 0 check
+that ``res_tvalid`` is 1 once results are waiting.
 
 APB reads are compared with a model of the editable registers. Every STATUS read is checked
 against the stream: CORE_BUSY must be 1 when a frame has been in flight for the last 8 pclk
@@ -92,29 +99,29 @@ LANES 8, in the bench check of the sign-off command on a machine shared with oth
        ``FIGURE subband_cycles`` (the mean interval between the last result beats of successive
        subbands), ``FIGURE lanes`` (LANES of the package, from the case file) and
        ``FIGURE cycles`` (first estimate beat to last result beat).
-     - 1.9
+     - 0.5
    * - ``+test=random +seed=N`` (N = 1, 2, 3)
      -
      - 24 subbands of random U from 1 to 16 with random data modes. Four random configurations
        are committed over APB while traffic flows, one of them with a SINR_MIN high enough to
        give EMPTY beats. Random gaps on ``est_tvalid``, random backpressure on ``res_tready``
        and background reads of STATUS, ERROR and SUBBAND_COUNT.
-     - 0.5 to 1.3
+     - 0.2
    * - ``+test=scale``
      - R1
      - U = 1 with I = 4096 and Q = 0, and U = 1 with I = Q = 40, at CORR_SHIFT 14, 15 and 16 with
        noise floors of 2^16. The strong user's SINR must be 2^16 within one mantissa step at
        every shift.
-     - 0.2
+     - 0.01
    * - ``+test=commit``
      - R2, R8, R10
      - 32 subbands at U = 16 with commits written at beat 64 of subband 5, in its estimated
        accumulation and in its estimated selection. 32 more with ``res_tready`` held at 0 for
        20,000 cycles, a commit in the hold and a CORR_SHIFT write right after it, which must be
-       refused. A CORR_SHIFT change while the earlier subband is in selection, timed from a
-       measured subband. A core reset after uncommitted edits, which must leave the core on the
-       committed set.
-     - 3.6
+       refused. ``res_tvalid`` must be 1 at the end of the hold. A CORR_SHIFT change while the
+       earlier subband is in selection, timed from a measured subband. A core reset after
+       uncommitted edits, which must leave the core on the committed set.
+     - 1.0
    * - ``+test=errors``
      - R4, R6, R9, R11
      - 12 single errors at random pclk phases, each set in ERROR within 16 pclk cycles and
@@ -122,13 +129,16 @@ LANES 8, in the bench check of the sign-off command on a machine shared with oth
        alone or an APB reset alone. Early and missing ``est_tlast``, est_tuser changes and
        U = 0, 17 and 31 in a sustained stream. A core reset at beats 0, 1, 400 and 1,023 of a
        U = 16 subband, with the rest of the frame sent after it. 96 one-beat bad subbands sent
-       while ``res_tready`` is 0, until ``est_tready`` stays 0.
-     - 1.6
+       while ``res_tready`` is 0, until ``est_tready`` stays 0, with ``res_tvalid`` at 1 by then.
+       est_tuser changed on the second-to-last beat of a U = 5 frame (subband id) and of a U = 4
+       frame (U to 5), and on the two beats before the last of a U = 16 frame (U to 24). Each
+       ERROR beat must carry TUSER_CHANGE alone with the U and subband id of the first beat.
+     - 0.2
    * - ``+test=small``
      - R5
      - U = 1, 2, 3, 5 and 13 with MAX_PICKS 8 and SINR_MIN 0, each after a U = 16 subband in the
        same bank and each as the first subband after a core reset.
-     - 0.6
+     - 0.2
    * - ``+test=resets``
      - R3, R6, R11
      - Core resets alone during ingest, after a frame and with results held in the FIFO. An APB
@@ -138,24 +148,48 @@ LANES 8, in the bench check of the sign-off command on a machine shared with oth
        successive clk_core cycles of a commit, an APB reset in each of 12 pclk cycles of a
        commit, and resets in 40 positions of an error transfer. Each is followed by traffic
        that must use the expected set or set the expected ERROR bit.
-     - 1.9
+     - 0.7
+   * - ``+test=test_mode``
+     -
+     - ``test_mode`` at 1 and ``scan_en`` at 0 from power-up. Two subbands with ``res_tready``
+       at 0, which must be offered, then a core reset with ``est_tready`` and ``res_tvalid`` at 1
+       that must clear both at the first clk_core edge. An APB reset alone and both resets
+       together at their minimum lengths, each followed by a read in the cycle of the release
+       and by traffic.
+     - 0.05
    * - ``+test=registers``
      -
      - Reset values, every field with reserved bits set, range limits, unmapped and unaligned
        offsets, writes to read-only registers, configuration writes refused during
        the transfer that a held core reset leaves pending, a write right after COMMIT, and
        SUBBAND_COUNT after traffic.
-     - 0.3
+     - 0.04
 
-The ten runs take about 13 seconds together. The workload run gave
+The eleven runs take about 3 seconds together. The workload run gave
 ``FIGURE subband_cycles 4372`` and ``FIGURE cycles 141427`` at LANES 8, 20 cycles above
 34816 / LANES against the specification's limit of 400.
 
-Open failures
--------------
+Mutants
+-------
 
-One run fails on the current RTL, and the failure is listed in ``tb/pending``.
-In ``+test=resets`` ``res_tvalid`` is still 1 at the third clk_core edge after ``core_rst_n``
-falls, where the interface (section Resets) gives 0 from the second edge. With ``res_tready`` at 1
-a result beat is transferred in that cycle. The same check fails in every run of the four-state
-simulator, where ``res_tvalid`` is still unknown at that edge of the power-up reset.
+The mutant check of the sign-off command, run with the eleven runs above, caught 28 of 30 mutants
+over all modules and 19 of 20 in control logic. The ``+test=resets`` run failed on an earlier RTL,
+in which ``res_tvalid`` was still 1 at the third clk_core edge after ``core_rst_n`` fell. It has
+passed since ``res_tvalid`` was masked with the synchronized reset.
+
+Three mutants survive, and none of them changes a port:
+
+* The power bank's SRAM write enable stuck at 1 turns the selection's power reads of bank 0 into
+  writes of the old word. Each word that selection reads is read once per subband and rewritten
+  by the next subband in that bank before it is read again.
+* A fetch cursor bit stuck at 0 in the pair counter changes only the v index staged after the
+  last pair of a pass, which reaches only lanes with no pair in that pass. Those lanes never
+  load operands.
+* A lane clock gate without the reset term in its enable stays closed during a reset only when
+  the lane is already idle, and the lane's one live flag is reloaded by the next pass start
+  before any sample arrives. The difference shows only from arbitrary power-up flop contents,
+  which the testbench cannot set through the ports.
+
+A comparison of the ports in every cycle between the RTL and each of these mutated netlists,
+over the eleven runs from five random start states, showed no difference. The same comparison
+showed differences for the mutants that the ``+test=test_mode`` and ``+test=errors`` runs catch.

@@ -334,6 +334,12 @@ module bse_tb;
       flush_expected();
     end
 
+    // in test_mode the core reset acts from the first edge
+    if (test_mode === 1'b1 && core_rst_n === 1'b0 && (started || core_low_edges > 1)) begin
+      assert (est_tready === 1'b0) else fail("est_tready is not 0 while core_rst_n is 0 in test_mode");
+      assert (res_tvalid === 1'b0) else fail("res_tvalid is not 0 while core_rst_n is 0 in test_mode");
+    end
+
     // result stream rules
     if (started && core_rst_n === 1'b1 && core_high_edges > 1) begin
       assert (!$isunknown(res_tvalid)) else fail("res_tvalid is unknown");
@@ -377,6 +383,9 @@ module bse_tb;
     end
     if (presetn === 1'b0 && apb_low_edges > APB_RESET_EDGES) begin
       assert (irq === 1'b0) else fail("irq is not 0 during presetn");
+    end
+    if (test_mode === 1'b1 && (started || apb_low_edges > 1)) begin
+      assert (apb_pready === presetn) else fail("apb_pready does not follow presetn in test_mode");
     end
     if (started && presetn === 1'b1 && apb_high_edges > APB_RESET_EDGES) begin
       assert (apb_pready === 1'b1) else fail("apb_pready is not 1 outside presetn");
@@ -806,6 +815,19 @@ module bse_tb;
       @(posedge clk_core);
       if (cycle - start > limit) begin
         fail("est_tready did not rise after the reset");
+        return;
+      end
+    end
+  endtask
+
+  // a result beat is offered without waiting for res_tready
+  task automatic wait_offered(input longint limit, input string what);
+    longint start;
+    start = cycle;
+    while (res_tvalid !== 1'b1) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: res_tvalid still 0 after %0d cycles with res_tready at 0", what, limit));
         return;
       end
     end
@@ -1265,6 +1287,9 @@ module bse_tb;
     while (cycle - hold_start < 20000) begin
       @(posedge clk_core);
     end
+    if (res_tvalid !== 1'b1) begin
+      fail("no result beat offered at the end of the res_tready hold");
+    end
     ready_mode = 0;
     wait (finished[63]);
     print_configs(32, 63);
@@ -1432,12 +1457,23 @@ module bse_tb;
     end else begin
       note("all bad subbands were taken without est_tready falling");
     end
+    if (res_tvalid !== 1'b1) begin
+      fail("res_tvalid is 0 with result beats waiting and res_tready at 0");
+    end
     ready_mode = 0;
     wait (bad_sent == 96);
     send_range(142, 143);
     wait_drain(100000);
     apb_lock();
     wait_error(3'b111, "ERROR after the bad subbands");
+    clear_error(3'b111);
+    apb_unlock();
+
+    // est_tuser changes on the beats before est_tlast
+    send_range(144, 147);
+    wait_drain(100000);
+    apb_lock();
+    wait_error(3'b010, "ERROR after est_tuser changes before est_tlast");
     final_count_check();
     apb_unlock();
   endtask
@@ -1701,6 +1737,71 @@ module bse_tb;
     apb_unlock();
   endtask
 
+  task automatic run_test_mode();
+    logic ready_before;
+    logic valid_before;
+
+    ready_mode = 2;
+    commit_config(0);
+
+    // core reset with a result beat waiting and est_tready at 1
+    send_range(0, 1);
+    wait_offered(20000, "records 0 and 1 in test_mode");
+    wait_stream_ready(20000);
+    @(negedge clk_core);
+    ready_before = est_tready;
+    valid_before = res_tvalid;
+    core_rst_n = 1'b0;
+    core_reset_count++;
+    fork
+      core_reset_release(8);
+    join_none
+    @(posedge clk_core);
+    if (ready_before !== 1'b1 || valid_before !== 1'b1) begin
+      fail($sformatf("est_tready %b and res_tvalid %b before the core reset, expected both 1", ready_before,
+                     valid_before));
+    end
+    if (est_tready !== 1'b0 || res_tvalid !== 1'b0) begin
+      fail("the core reset did not act in its first cycle in test_mode");
+    end
+    wait (core_rst_n === 1'b1);
+    $display("core reset in test_mode with a result beat waiting");
+    ready_mode = 0;
+    wait_stream_ready(20000);
+    send_range(2, 3);
+    wait_drain(100000);
+
+    // presetn alone, with a read set up in the cycle of its release
+    apb_lock();
+    first_access_after_presetn(4);
+    wait_transfer_after_presetn("presetn in test_mode");
+    after_presetn_checks();
+    apb_unlock();
+    send_range(4, 5);
+    wait_drain(100000);
+
+    // both resets together
+    apb_lock();
+    fork
+      first_access_after_presetn(4);
+      begin
+        @(negedge clk_core);
+        core_reset(8);
+      end
+    join
+    after_presetn_checks();
+    wait_commit_done("both resets in test_mode");
+    apb_unlock();
+    wait_stream_ready(20000);
+    send_range(6, 7);
+    wait_drain(100000);
+    print_configs(0, 7);
+    apb_lock();
+    final_count_check();
+    apb_check(ERROR, 32'h0, "ERROR after the test_mode run");
+    apb_unlock();
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic slverr;
@@ -1943,6 +2044,7 @@ module bse_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    test_mode = (test == "test_mode");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1966,8 +2068,8 @@ module bse_tb;
     $display("test %s, seed %0d, clk_core period %.3f ns, %0d records from %s", test, seed, period_ns,
              record_count(), path);
 
-    // power-up reset, at the minimum lengths in the resets run
-    if (test == "resets") begin
+    // power-up reset, at the minimum lengths in the resets and test_mode runs
+    if (test == "resets" || test == "test_mode") begin
       fork
         begin
           repeat (8) @(negedge clk_core);
@@ -1997,6 +2099,7 @@ module bse_tb;
       "errors": run_errors();
       "small": run_small();
       "resets": run_resets();
+      "test_mode": run_test_mode();
       "registers": run_registers();
       default: fail({"unknown test ", test});
     endcase

@@ -382,6 +382,12 @@ def errors():
                                    drain=(n == 0)))
     records.append(good(16))
     records.append(good(1))
+
+    # est_tuser changed on the beats just before est_tlast
+    records.append(make_record(5, fresh(), rng.getrandbits(32), changes=[(510, 0x5A << 5)]))
+    records.append(make_record(4, fresh(), rng.getrandbits(32), changes=[(254, 1)]))
+    records.append(make_record(16, fresh(), rng.getrandbits(32), changes=[(1021, 1 << 3), (1022, 1 << 3)]))
+    records.append(good(3))
     write_case("errors", configs, records)
 
 
@@ -442,6 +448,18 @@ def resets():
     write_case("resets", configs, records)
 
 
+def test_mode():
+    rng = random.Random(808)
+    configs = [model.Config(15, 8, 0, floors(rng, 0, 1 << 12)), DEFAULT]
+    records = []
+
+    # before and after a core reset, then after each APB reset
+    for s in range(8):
+        options = (0,) if s < 4 else (1,)
+        records.append(make_record(rng.randint(2, 8), s, rng.getrandbits(32), rng.randint(0, 2), options=options))
+    write_case("test_mode", configs, records)
+
+
 def registers():
     rng = random.Random(707)
     configs = [model.Config(16, 8, 0, floors(rng, 0, 1 << 12))]
@@ -459,6 +477,7 @@ def main():
     errors()
     small()
     resets()
+    test_mode()
     registers()
 
 
