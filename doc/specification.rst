@@ -504,11 +504,30 @@ Power grid
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has rails on M1 and M2 along
 the cell rows, straps on M5 to M7, and straps on M8 and M9 with feed points on a 50 um pitch for
-each rail, which stand in for the chip's grid. The macros bring their supplies on M4, and the M5
-straps crossing them connect to those pins. Static IR drop stays within 3% of 0.63 V (18.9 mV)
-per rail, measured from the feed points. For the IR analysis every macro is counted as active,
-at 3 mW for a 256x128 and 2 mW for a 256x64, 32 mW in all. These figures rest on an abstract SRAM
-model and are estimates.
+each rail, which stand in for the chip's bumps. The macros bring their supplies on M4, and the M5
+straps crossing them connect to those pins.
+
+=====  ==========  ===============  ======================================================
+layer  direction   width, pitch     per rail
+=====  ==========  ===============  ======================================================
+M1     horizontal  0.018 um rails   every row
+M2     horizontal  0.018 um rails   every row
+M5     vertical    0.12 um          every 5.4 um
+M6     horizontal  0.288 um         every 5.4 um
+M7     vertical    0.544 um         every 10.8 um
+M8     horizontal  1.5 um           every 5 um
+M9     vertical    1.5 um           every 5 um
+=====  ==========  ===============  ======================================================
+
+The feed points of the two rails interleave on a 25 um checkerboard that is point-symmetric about
+the die centre, so that VDD and VSS leave the same margins at the edges. Each point is moved to the
+nearest crossing of its rail's M9 and M8 straps. The M8 and M9 straps take the current sideways
+from a feed point to the straps below, and the lanes draw about 4 W/mm^2 in the workload, so these
+straps are as wide as the 1 um spacing of wide metal allows at a 5 um pitch (60% of each layer).
+
+Static IR drop stays within 3% of the supply per rail, measured from the feed points. For the IR
+analysis every macro is counted as active, at 3 mW for a 256x128 and 2 mW for a 256x64, 32 mW in
+all. These figures rest on an abstract SRAM model and are estimates.
 
 Verification
 ------------

@@ -12,9 +12,10 @@ add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.7}
 
-# power layers: each rail every 10 um on M8 and M9, so that feed points on a 50 um pitch land on a strap
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {3.4} -pitch {10.0} -offset {2.5}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {3.4} -pitch {10.0} -offset {2.5}
+# power layers: each rail every 5 um on M8 and M9, at the widest strap that keeps the 1 um spacing
+# of wide metal, since these layers carry the bump current sideways to the straps below
+add_pdn_stripe -grid {core} -layer {M8} -width {1.5} -spacing {1.0} -pitch {5.0} -offset {2.5}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.5} -spacing {1.0} -pitch {5.0} -offset {2.5}
 
 # vias; above M6 the default via arrays break the cut spacing, so their pitch is given
 add_pdn_connect -grid {core} -layers {M1 M2}

@@ -94,8 +94,8 @@ reason = "the counter snapshot holds while the request is high; pclk takes it un
 
 # feed points on M9, a 50 um pitch for each rail (written by flow/power_sources.py from the floorplan)
 [power]
-sources.VDD = [["M9", 29.660, 25.000], ["M9", 29.660, 75.000], ["M9", 29.660, 125.000], ["M9", 79.660, 25.000], ["M9", 79.660, 75.000], ["M9", 79.660, 125.000], ["M9", 129.660, 25.000], ["M9", 129.660, 75.000], ["M9", 129.660, 125.000], ["M9", 179.660, 25.000], ["M9", 179.660, 75.000], ["M9", 179.660, 125.000], ["M9", 229.660, 25.000], ["M9", 229.660, 75.000], ["M9", 229.660, 125.000]]
-sources.VSS = [["M9", 54.660, 50.000], ["M9", 54.660, 100.000], ["M9", 54.660, 150.000], ["M9", 104.660, 50.000], ["M9", 104.660, 100.000], ["M9", 104.660, 150.000], ["M9", 154.660, 50.000], ["M9", 154.660, 100.000], ["M9", 154.660, 150.000], ["M9", 204.660, 50.000], ["M9", 204.660, 100.000], ["M9", 204.660, 150.000], ["M9", 244.660, 50.000], ["M9", 244.660, 100.000], ["M9", 244.660, 150.000]]
+sources.VDD = [["M9", 12.160, 22.160], ["M9", 12.160, 72.160], ["M9", 12.160, 122.160], ["M9", 62.160, 22.160], ["M9", 62.160, 72.160], ["M9", 62.160, 122.160], ["M9", 112.160, 22.160], ["M9", 112.160, 72.160], ["M9", 112.160, 122.160], ["M9", 162.160, 22.160], ["M9", 162.160, 72.160], ["M9", 162.160, 122.160], ["M9", 212.160, 22.160], ["M9", 212.160, 72.160], ["M9", 212.160, 122.160]]
+sources.VSS = [["M9", 39.660, 44.660], ["M9", 39.660, 94.660], ["M9", 39.660, 144.660], ["M9", 89.660, 44.660], ["M9", 89.660, 94.660], ["M9", 89.660, 144.660], ["M9", 139.660, 44.660], ["M9", 139.660, 94.660], ["M9", 139.660, 144.660], ["M9", 189.660, 44.660], ["M9", 189.660, 94.660], ["M9", 189.660, 144.660], ["M9", 239.660, 44.660], ["M9", 239.660, 94.660], ["M9", 239.660, 144.660]]
 
 [[allow]]
 what = "unread_input"
