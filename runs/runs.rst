@@ -91,6 +91,24 @@ the design area with the macros, and utilization is over the core.
      - 0
      - 28,842
      - sign-off candidate
+   * - final-2
+     - GDS
+     - +8.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 28,773
+     - pclk gates, scan output buffers
+   * - ir-1
+     - GDS
+     - +18.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 28,715
+     - feed points at crossings, M8 and M9 doubled
 
 syn-lanes
 ---------
@@ -178,3 +196,67 @@ Insertion delay is inside the 380 ps limit but about 45 ps later than route-2 an
 340 ps design target. The cause has not been found. The ECO stage found nothing to repair and
 ran no round. A forced round with a 12 ps hold margin added 3,066 hold buffers and routed clean
 in 33 s, which shows that the stage works.
+
+final-2
+-------
+
+The four-state reset run on the synthesized netlist showed ``est_tready`` unknown from 36 to 98 ns
+when both resets fell together. The core reset, at 8 clk_core cycles, ended about 30 ns before
+``presetn`` had been synchronized and had cleared the pclk request flop, and the core copied on
+that unknown request. The configuration copy now waits for the 127-cycle hold-off that the error
+and counter handshakes already had. The same build gave the editable and committed configuration
+registers a pclk clock gate each, and buffered every scan output at its pin, since the sign-off
+electrical check had found five scan outputs driven straight by the last flop of a chain.
+
+==========================================  ===============  ===============
+item                                        final            final-2
+==========================================  ===============  ===============
+synthesized cells                           73,692           74,309
+setup WNS, TNS (SS, extracted)              +8.7 ps, 0       +8.0 ps, 0
+hold WNS (FF, func and shift)               +6.4 ps          +6.2 ps
+SRAM inputs, hold at FF (1,400 pins)        +12.9 ps         +10.8 ps
+clk_core insertion max, mean (SS)           365.0, 336.1 ps  343.4, 316.3 ps
+clk_core skew over 14,289 sinks             46.8 ps          44.0 ps
+pclk insertion, skew                        166.5, 8.0 ps    228.1, 7.7 ps
+flops behind clock gates                    89.2%            99.2%
+SLVT share                                  11.3%            8.9%
+final utilization                           71%              71%
+router violations, overflow                 0, 0             0, 0
+==========================================  ===============  ===============
+
+The figures come from the flow's reports (build/bse/final/timing.txt and clock_tree.txt) and
+``make metrics``. The reset run with both resets together now passes on the netlist. The run in
+which ``presetn`` is pulsed alone from an all-unknown start, before clk_core has ever been reset,
+still leaves ``est_tready`` unknown for 1.5 us after the later core reset. That order breaks the
+power-up rule of the specification, and it stays in the check as a listed miss.
+
+ir-1
+----
+
+The whole sign-off run on final-2 passed every check but the static IR drop, with 4.32% on VDD
+(30.3 mV at a clock leaf buffer at 60.6, 154.2 um) and 6.77% on VSS (47.4 mV at the memory clock
+buffer at 20.7, 85.9 um), against 3%. The analysis counted 126 mW, of which the lanes in the west
+half of the north band draw most. The drop map of the run's cell voltages rose smoothly from about
+5 mV in the east to 45 mV in the west on both rails, and cells right under a feed point saw
+25 mV on VDD, so the sideways resistance of the M8 and M9 straps, not the lower layers, held most
+of the drop. The VSS feed points also began 54 um from the west edge.
+
+Three changes were tried, one on top of the other. The feed points were moved to a checkerboard
+point-symmetric about the die centre, each on a crossing of its rail's M9 and M8 straps. M8 and
+M9 then got a strap of each rail every 5 um. A first try at 3.2 um straps stopped in the grid
+step at the 2 um width limit of M8, and 1.6 um straps 0.9 um apart gave 161 router spacing
+violations on M8 and M9, whose wide-metal rule wants 1 um. Straps of 1.5 um at 1 um spacing
+routed clean.
+
+==================================  ===========  ============  =============
+run                                 VDD drop     VSS drop      drc, routing
+==================================  ===========  ============  =============
+final-2 (sign-off)                  4.32%        6.77%         pass
+feed points moved (ir only)         3.01%        under 3%      not run
+feed points moved, M8 and M9 at 5   2.07%        2.10%         pass
+==================================  ===========  ============  =============
+
+The last row comes from ``signoff run --only ir,drc,grid,routing`` on a trial build of the same
+commit. The flow's own setup slack moved from +8.0 to +18.5 ps with the new grid, and hold stayed
+at +6.2 ps.
+
