@@ -1,0 +1,72 @@
+Sign-off runs
+=============
+
+These are the whole runs of the sign-off command, ``signoff run signoff/bse.toml``, on a layout
+rebuilt from a clean build folder. The lines below are excerpts of the command's output and of
+``build/signoff/report.json``. ``runs/signoff.csv`` holds the main figures of the last run, as
+the command wrote them with ``--record``.
+
+signoff-1: final-2 layout, commit dbea19b
+-----------------------------------------
+
+Every check passed but the static IR drop::
+
+    FAIL  ir           0 of 2 items passed, 2550 s
+            fail drop/VDD: 4.3219 % (at most 3), 30.3 mV at clkbuf_leaf_0__017245_ (60.642, 154.17)
+            fail drop/VSS: 6.768 % (at most 3), 47.4 mV at clock_memory_buffer_0 (20.682, 85.86)
+    SIGNOFF FAIL bse (not signed off): 27 passed; failed: ir
+
+A run of the electrical, slack, corners and parasitics checks on the layout before it, in which
+the scan outputs had no buffer, had failed the port buffer item::
+
+    fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[7]
+
+The cause and fix of the drop are in the run record ir-1 of ``runs/runs.rst``.
+
+signoff-2: ir-1 layout, commit 120687d
+--------------------------------------
+
+::
+
+    PASS  equiv        6 of 6 items passed, 604 s
+    PASS  slack        36 of 36 items passed, 855 s
+    PASS  clocks       16 of 16 items passed, 1775 s
+    PASS  bench        15 of 15 items passed, 2089 s
+    PASS  coverage     3 of 3 items passed, 2334 s
+    PASS  power        4 of 4 items passed, 2482 s
+    PASS  ir           2 of 2 items passed, 2691 s
+    PASS  gatesim      22 of 22 items passed, 3239 s
+    PASS  drc          3 of 3 items passed, 3240 s
+    PASS  mutants      2 of 2 items passed, 3327 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================================  =========================================================
+item                                      result
+========================================  =========================================================
+setup, func, SS                           +23.3 ps, g_lane[3].u_lane.b_i[1] to part_qi_low_q[18]
+setup, func, TT and FF                    +149.5 ps and +205.5 ps
+setup, shift, SS                          +458.5 ps
+hold, func and shift, FF                  +6.0 ps, u_store.corr_wr_data_q[1] to the correlation
+                                          SRAM's wd_in[1]
+hold, func and shift, SS and TT           +21.7 ps and +13.9 ps
+clk_core latency at SS, skew              311.2 ps mean at the port registers, 30.4 ps
+port register skew, clk_core at SS        6.5 ps against 35.5 ps
+clock slew                                39.8 ps against 60 ps
+static IR drop                            VDD 2.07% (14.5 mV), VSS 2.10% (14.7 mV) against 3%
+workload power at TT                      125.7 mW, of which 69.8 mW in the macros
+DRC                                       258 rules, 0 violations
+coverage                                  99.8% of lines, 99.3% of branches
+mutants                                   28 of 30 over all modules, 19 of 20 in control logic
+synthesized cells, placed cells           74,309 and 91,619
+core, die                                 246.7 x 164.7 um, 251.0 x 169.0 um
+========================================  =========================================================
+
+The timing views of both SRAMs are typical only, so paths that touch them are estimates, as the
+command notes. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal and vias to the
+cells' pins without device extraction. The macros are black boxes taken as their LEF pins. The
+antenna check does not apply, since the kit has no antenna rules.
+
+The project's own checks on the same layout are listed in the README. The four-state reset run
+misses in one order, which ``signoff/pending`` lists.
