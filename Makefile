@@ -75,3 +75,4 @@ ci: model-test synth equiv place early place-check layout route-check route-chec
 # the whole sign-off run
 signoff: layout
 	signoff run $(CONFIG) --out build/signoff
+	$(MAKE) --no-print-directory -k metrics power scan-shift scan-shift-fails reset-x
