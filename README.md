@@ -10,54 +10,66 @@ about 74,000 synthesized cells (92,000 after layout) and twelve SRAM macros.
 
 ![bse after routing](doc/images/bse_layout.png)
 
-**Status: not signed off.** The layout is routed to GDS and meets setup and hold in the flow's
-own timing, but the whole sign-off run is not clean yet and the gated-flop share misses its
-target. Open items are listed in `signoff/pending` and below.
+**Status: signed off by the sign-off command, one own check open.** The whole run
+`signoff run signoff/bse.toml` gave SIGNOFF PASS on commit `120687d` (run signoff-2 in
+`runs/signoff.rst`), in both modes at every corner. The four-state reset run still misses in one
+reset order, which `signoff/pending` lists, so the project's own checks do not all pass yet.
+
+RTL freeze: the RTL is frozen at commit `33190d7`. A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit and its run record.
 
 ## Targets and results
 
-Figures come from commit `85357ad` unless a row says otherwise. The run that made each figure is
-named. "flow" is the flow's own report on the final layout (`runs/runs.rst`, run final),
-"signoff" the whole run of the sign-off command, which has not yet finished on this layout.
+Figures come from commit `120687d`, except where the run names run final-2 (commit `dbea19b`,
+same RTL and netlist, the grid before the ir-1 change). "signoff" is the whole run signoff-2,
+"flow" the flow's own report on the final layout (`runs/runs.rst`, run ir-1).
 
 | target | limit | result | run |
 |---|---|---|---|
-| clk_core period at SS with OCV, setup | 709 ps, 25 ps uncertainty | WNS +8.7 ps, TNS 0 (extracted parasitics) | flow, run final |
-| hold at FF | 8 ps uncertainty | WNS +6.4 ps in func and shift; SRAM inputs +12.9 ps | flow, run final |
-| subband interval at U = 16 | 34816/LANES + 400 = 4,752 cycles | 4,372 cycles at 8 lanes | bench, test=workload |
-| pick loop | 28 cycles | 27 cycles at U = 16 (assertion in the RTL) | bench |
-| clk_core insertion delay at SS | 380 ps (design target 340) | 365.0 ps max, 336.1 mean | flow, scripts/clock_skew.tcl |
-| clk_core skew, all sinks with SRAM clock pins | 60 ps | 46.8 ps | flow, scripts/clock_skew.tcl |
-| SLVT share of cells | 35% | 11.3% | make metrics |
-| flops behind clock gates | at least 90% | 89.2% (missed) | make metrics |
+| clk_core period at SS with OCV, setup | 709 ps, 25 ps uncertainty | WNS +23.3 ps in func (flow: +18.5 ps) | signoff |
+| hold at FF, func and shift | 8 ps uncertainty | WNS +6.0 ps (flow: +6.2 ps, SRAM inputs +8.3 ps) | signoff |
+| subband interval at U = 16 | 34816/LANES + 400 = 4,752 cycles | 4,372 cycles at 8 lanes | signoff, bench test=workload |
+| pick loop | 28 cycles | 27 cycles at U = 16 (assertion in the RTL) | signoff, bench |
+| clk_core insertion delay at SS | 380 ps (design target 340) | 355.7 ps max, 336.7 mean | flow, scripts/clock_skew.tcl |
+| clk_core skew, all sinks with SRAM clock pins | 60 ps | 33.8 ps (signoff: 30.4 ps) | flow, scripts/clock_skew.tcl |
+| clock gating levels | 2 | 2 on clk_core, 1 on pclk | flow, scripts/clock_skew.tcl |
+| static IR drop per rail | 3% | VDD 2.07%, VSS 2.10% at 125.7 mW | signoff |
+| line and branch coverage | 90% | 99.8%, 99.3% | signoff |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff |
+| DRC, router violations, overflow | 0 | 0, 0, 0 | signoff, flow |
+| SLVT share of cells | 35% | 8.9% | make metrics, final-2 |
+| flops behind clock gates | at least 90% | 99.2% | make metrics, final-2 |
 | starting utilization | 63% | 62.9% | make metrics |
-| idle standard-cell power / full load | 15% | 12.3% (1.568 of 12.758 mW) | make power |
-| quarter load / full load | 40% | 34.3% (4.375 of 12.758 mW) | make power |
-| static IR drop per rail | 3% | not yet read from a finished whole run | signoff |
-| router DRC violations, overflow | 0 | 0, 0 | flow |
+| idle standard-cell power / full load | 15% | 11.7% (1.502 of 12.804 mW) | make power, final-2 |
+| quarter load / full load | 40% | 33.9% (4.339 of 12.804 mW) | make power, final-2 |
+| scan shift through all 8 chains | every chain | 2,295 shifts, pass | make scan-shift, final-2 |
+| four-state reset run | no unknown control output | both resets together: pass; presetn alone first: miss | make reset-x |
 
-Power is standard-cell power at TT from gate-level activity of the routed netlist with extracted
-parasitics over one 0.5 ms slot of 705,000 cycles. SRAM power (8.9 mW at full load) rests on the
-kit's abstract SRAM model and is an estimate. It is reported apart and not counted in the ratios.
+Power in the ratios is standard-cell power at TT from gate-level activity of the routed netlist
+with extracted parasitics, averaged over one 0.5 ms slot of 705,000 cycles. SRAM power (8.9 mW at
+full load) rests on the kit's abstract SRAM model and is an estimate, reported apart and not
+counted in the ratios. The sign-off power figure of 125.7 mW is the workload run alone at full
+activity, with the SRAM powers of the specification added for the IR analysis.
 
 ## What is closed and what is open
 
 Closed: specification, interface and review table (`doc/`), bit-exact reference model
-(`model/`), RTL at full size with eight lanes (`rtl/`), the self-checking testbench with ten runs
-(`tb/`), constraints for `func` and `shift` (`constraints/`), synthesis, floorplan, power grid,
-scan insertion with eight chains, clock tree, routing, ECO stage and GDS (`flow/`, `scripts/`),
-equivalence of the synthesized and routed netlists to the RTL, the four-state reset run, and the
-power ratios.
+(`model/`), RTL at full size with eight lanes (`rtl/`), the self-checking testbench with eleven
+runs (`tb/`), constraints for `func` and `shift` (`constraints/`), synthesis, floorplan, power
+grid, scan insertion with eight chains, clock tree, routing, ECO stage and GDS (`flow/`,
+`scripts/`), hand-off views (`make views`), equivalence of the synthesized and routed netlists to
+the RTL, the whole sign-off run, the scan shift run, the power ratios and the design metrics.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- the gated-flop share, 89.2% against 90%: the pclk configuration registers get no inferred gate;
-- the whole sign-off run: it has not finished on this layout, so its timing, power, IR, DRC and
-  mutant checks are not read yet;
-- coverage and mutants, which are measured but not yet at their bars;
-- the scan shift simulation through every chain ran once on the placed netlist (8 chains, 2,295
-  shifts, pass) but is not yet a make target, and it has not been shown failing on a broken chain;
-- RTL freeze has not been declared.
+- the four-state reset run on the synthesized netlist, in the order where `presetn` is pulsed
+  alone from an all-unknown start before clk_core has ever been reset: `est_tready` stays unknown
+  for 1.5 us past the later core reset. The specification requires both resets together at
+  power-up, and that order passes. The row stays in `signoff/pending`.
+- three mutants survive (an SRAM write enable, a fetch cursor bit and a lane gate's reset term).
+  `doc/verification.rst` gives the reason that none of them changes a port.
+- the timing views of both SRAMs are typical only, so paths that touch them are estimates, and
+  the kit has no LVS deck or antenna rules, so those checks are the command's reduced forms.
 
 `bse` is the only level, so there is no hierarchy to time flat.
 
@@ -71,9 +83,10 @@ be a link to a cache folder.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, synthesis, equivalence, the flow to GDS, early sign-off, layout check, crossings and the bench |
-| `make bench` | lock, design and the ten bench runs in the sign-off command |
+| `make bench` | lock, design, the eleven bench runs, coverage and mutants in the sign-off command |
 | `make synth`, `make place`, `make route`, `make layout` | the flow stage by stage |
-| `make metrics`, `make power`, `make reset-x` | the project's own measurements and checks |
-| `make signoff` | rebuild to GDS and run the whole sign-off |
+| `make metrics`, `make power`, `make reset-x`, `make scan-shift` | the project's own measurements and checks |
+| `make views` | the hand-off views: GDS, LEF, netlist, SPEF, both SDCs, Liberty at SS, TT and FF |
+| `make signoff` | rebuild to GDS, run the whole sign-off and then the project's own checks |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
