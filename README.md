@@ -37,11 +37,11 @@ same RTL and netlist, the grid before the ir-1 change). "signoff" is the whole r
 | line and branch coverage | 90% | 99.8%, 99.3% | signoff |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff |
 | DRC, router violations, overflow | 0 | 0, 0, 0 | signoff, flow |
-| SLVT share of cells | 35% | 8.9% | make metrics, final-2 |
-| flops behind clock gates | at least 90% | 99.2% | make metrics, final-2 |
+| SLVT share of cells | 35% | 9.1% | make metrics |
+| flops behind clock gates | at least 90% | 99.2% | make metrics |
 | starting utilization | 63% | 62.9% | make metrics |
-| idle standard-cell power / full load | 15% | 11.7% (1.502 of 12.804 mW) | make power, final-2 |
-| quarter load / full load | 40% | 33.9% (4.339 of 12.804 mW) | make power, final-2 |
+| idle standard-cell power / full load | 15% | 12.0% (1.531 of 12.807 mW) | make power |
+| quarter load / full load | 40% | 34.1% (4.361 of 12.807 mW) | make power |
 | scan shift through all 8 chains | every chain | 2,295 shifts, pass | make scan-shift, final-2 |
 | four-state reset run | no unknown control output | both resets together: pass; presetn alone first: miss | make reset-x |
 
