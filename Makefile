@@ -1,10 +1,13 @@
+# the interpreter for the project's scripts and the model's self-test; it needs pytest
+PYTHON ?= python3
+
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/metrics.mk
 -include tests/checks.mk
 
 CONFIG = signoff/bse.toml
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
 
 .DELETE_ON_ERROR:
@@ -50,12 +53,12 @@ crossings: $(PLACED_DEF)
 
 # negative slack and router violations of the final layout, unless signoff/pending lists them
 route-check: $(FLOW_FINAL)/bse.gds
-	python3 scripts/check_slack.py --timing $(FLOW_FINAL)/timing.txt --drc $(FLOW_ROUTE)/5_route_drc.rpt
+	$(PYTHON) scripts/check_slack.py --timing $(FLOW_FINAL)/timing.txt --drc $(FLOW_ROUTE)/5_route_drc.rpt
 
 # the check must fail on a negative slack
 route-check-fails: $(FLOW_FINAL)/bse.gds
 	sed -e 's/^worst slack max .*/worst slack max -3.0/' $(FLOW_FINAL)/timing.txt > $(FLOW_FINAL)/timing_bad.txt
-	! python3 scripts/check_slack.py --timing $(FLOW_FINAL)/timing_bad.txt --drc $(FLOW_ROUTE)/5_route_drc.rpt
+	! $(PYTHON) scripts/check_slack.py --timing $(FLOW_FINAL)/timing_bad.txt --drc $(FLOW_ROUTE)/5_route_drc.rpt
 
 # macros, supplies, taps and routing of the final layout
 layout-checks: $(FLOW_FINAL)/bse.gds
@@ -63,7 +66,7 @@ layout-checks: $(FLOW_FINAL)/bse.gds
 
 # reference model self-test
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # testbench on the RTL
 bench:

@@ -40,7 +40,7 @@ POWER_LIBERTY = $(foreach lib,$(METRICS_TT_LIBS) $(METRICS_MACRO_LIBS),--liberty
 
 # workload stimulus and the reference model's results
 power-cases:
-	python3 tests/power/gen_power.py --out $(POWER_CASES)
+	$(PYTHON) tests/power/gen_power.py --out $(POWER_CASES)
 
 # memory models: a write replaces the word, and the read port holds while disabled
 $(POWER_DIR)/models/fakeram_%.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_%.v
@@ -52,10 +52,10 @@ $(POWER_DIR)/models/fakeram_%.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_%.
 POWER_MODELS = $(POWER_DIR)/models/fakeram_256x128.v $(POWER_DIR)/models/fakeram_256x64.v
 
 $(POWER_DIR)/bse.v: $(METRICS_NETLIST) scripts/power_ratios.py
-	python3 scripts/power_ratios.py prepare --netlist $(METRICS_NETLIST) --out $@
+	$(PYTHON) scripts/power_ratios.py prepare --netlist $(METRICS_NETLIST) --out $@
 
 $(POWER_DIR)/cells.v: $(POWER_DIR)/bse.v $(POWER_MODELS) scripts/power_ratios.py
-	python3 scripts/power_ratios.py cells $(foreach lib,$(METRICS_TT_LIBS),--liberty $(lib)) \
+	$(PYTHON) scripts/power_ratios.py cells $(foreach lib,$(METRICS_TT_LIBS),--liberty $(lib)) \
 	  --netlist $(POWER_DIR)/bse.v $(foreach model,$(POWER_MODELS),--model $(model)) --out $@
 
 # gate-level bench; the activity file holds the nets of the netlist, not the cells' insides
@@ -91,12 +91,12 @@ $(POWER_DIR)/bse.spef: $(METRICS_DEF) scripts/power_ratios.tcl
 POWER_SPEF = $(if $(filter 1,$(POWER_PARASITICS)),$(POWER_DIR)/bse.spef)
 
 $(POWER_DIR)/%.json: $(POWER_DIR)/%.saif $(POWER_SDC) $(POWER_SPEF) scripts/power_ratios.py
-	python3 scripts/power_ratios.py analyze --workload $* --netlist $(POWER_DIR)/bse.v --saif $< \
+	$(PYTHON) scripts/power_ratios.py analyze --workload $* --netlist $(POWER_DIR)/bse.v --saif $< \
 	  --sdc $(POWER_SDC) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(POWER_LIBERTY) \
 	  --cycles $(POWER_SLOT_CYCLES) --period-ps $(POWER_PERIOD_PS) --threads 1 --out $@
 
 POWER_RESULTS = $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).json)
-POWER_CHECK = python3 scripts/power_ratios.py check \
+POWER_CHECK = $(PYTHON) scripts/power_ratios.py check \
   $(foreach workload,$(POWER_WORKLOADS),--$(workload) $(POWER_DIR)/$(workload).json) \
   $(foreach workload,$(POWER_WORKLOADS),--log $(POWER_DIR)/$(workload).bench.log) \
   --slot-cycles $(POWER_SLOT_CYCLES)
@@ -110,7 +110,7 @@ power-fails: $(POWER_RESULTS)
 	grep -q 'power_ratio_idle .* FAIL' $(POWER_DIR)/fails.txt
 	grep -q 'power_ratio_quarter .* FAIL' $(POWER_DIR)/fails.txt
 
-METRICS_CHECK = python3 scripts/design_metrics.py $(foreach lib,$(METRICS_TT_LIBS) $(METRICS_MACRO_LIBS),--liberty $(lib)) \
+METRICS_CHECK = $(PYTHON) scripts/design_metrics.py $(foreach lib,$(METRICS_TT_LIBS) $(METRICS_MACRO_LIBS),--liberty $(lib)) \
   $(foreach lef,$(METRICS_LEFS),--lef $(lef))
 
 metrics: $(METRICS_NETLIST) $(METRICS_DEF) $(METRICS_START_DEF) $(METRICS_SYNTH_NETLIST)

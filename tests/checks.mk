@@ -2,7 +2,7 @@
 
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 KIT_MEMORIES = $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
-CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_X_DIR = build/reset_x
 RESET_X_ORDERS = together apb_first
 SCAN_SHIFT_DIR = build/scan_shift
@@ -21,7 +21,7 @@ reset-x-rtl: $(CHECK_RTL_FILES) tests/reset_x/reset_x_tb.sv
 
 reset-x-netlist: $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv tests/scan_shift/cell_library.py
 	mkdir -p $(RESET_X_DIR)/netlist
-	python3 tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/cells.v
+	$(PYTHON) tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/cells.v
 	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
 	set -e; for order in $(RESET_X_ORDERS); do \
 	  $(SIM) -f $(RESET_X_DIR)/netlist/netlist.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/netlist/$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; exit 1; }; \
@@ -44,18 +44,18 @@ $(SCAN_SHIFT_DIR)/bse.v: $(SCAN_ODB)
 	$(call NETLIST_FROM_DB,$(SCAN_ODB),$@)
 
 $(SCAN_SHIFT_DIR)/cells.v: $(SCAN_SHIFT_DIR)/bse.v tests/scan_shift/cell_library.py
-	python3 tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $< \
+	$(PYTHON) tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $< \
 	  $(foreach memory,$(KIT_MEMORIES),--macro $(memory)) --out $@
 
 scan-shift: $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/cells.v tests/scan_shift/scan_shift_tb.sv
-	python3 tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
+	$(PYTHON) tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
 	  --netlist $(SCAN_SHIFT_DIR)/bse.v --cells $(SCAN_SHIFT_DIR)/cells.v \
 	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)/run
 
 # one scan input cut in a copy of the netlist must fail the check
 scan-shift-fails: $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/cells.v tests/scan_shift/scan_shift_tb.sv
-	python3 tests/scan_shift/break_chain.py $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/broken.v
-	if python3 tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
+	$(PYTHON) tests/scan_shift/break_chain.py $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/broken.v
+	if $(PYTHON) tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
 	  --netlist $(SCAN_SHIFT_DIR)/broken.v --cells $(SCAN_SHIFT_DIR)/cells.v \
 	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)/broken; then \
 	  echo "scan check passed a cut chain"; exit 1; fi
