@@ -111,9 +111,10 @@ module reset_x_tb;
     $error("RESET-X MISS %s at %0t ps (%s)", message, $time, order);
   endtask
 
-  // a domain's outputs stay known from the end of its own reset once the other reset was asserted
-  bit core_reset_seen = 1'b0;
-  bit apb_reset_seen = 1'b0;
+  // A domain's outputs stay known from the end of its own reset once the other domain's reset
+  // has also ended: each reset reaches the other domain only through a synchronizer, so a
+  // domain that starts unknown is cleared by the other reset a few cycles after it is applied.
+  // Each domain's outputs must also be known in the first cycle after its own reset rises.
   bit core_reset_done = 1'b0;
   bit apb_reset_done = 1'b0;
   bit core_first_cycle = 1'b0;
@@ -152,7 +153,7 @@ module reset_x_tb;
       if (est_tready === 1'b1) miss("est_tready high in the first cycle after core_rst_n rose");
       if (res_tvalid === 1'b1) miss("res_tvalid high in the first cycle after core_rst_n rose");
     end
-    if (core_reset_done && apb_reset_seen) begin
+    if (core_reset_done && apb_reset_done) begin
       core_samples++;
       watch("est_tready", est_tready);
       watch("res_tvalid", res_tvalid);
@@ -172,7 +173,7 @@ module reset_x_tb;
       first_cycle("apb_pslverr", apb_pslverr, "presetn");
       first_cycle("irq", irq, "presetn");
     end
-    if (apb_reset_done && core_reset_seen) begin
+    if (apb_reset_done && core_reset_done) begin
       apb_samples++;
       watch("apb_pready", apb_pready);
       watch("apb_pslverr", apb_pslverr);
@@ -205,7 +206,6 @@ module reset_x_tb;
   task automatic pulse_core_reset();
     @(posedge clk_core);
     #100 core_rst_n = 1'b0;
-    core_reset_seen = 1'b1;
     repeat (CORE_RESET_CYCLES) @(posedge clk_core);
     #100 core_rst_n = 1'b1;
     core_reset_done = 1'b1;
@@ -218,7 +218,6 @@ module reset_x_tb;
   task automatic pulse_apb_reset();
     @(posedge pclk);
     #1000 presetn = 1'b0;
-    apb_reset_seen = 1'b1;
     repeat (APB_RESET_CYCLES) @(posedge pclk);
     #1000 presetn = 1'b1;
     apb_reset_done = 1'b1;
@@ -234,8 +233,6 @@ module reset_x_tb;
     #1000;
     core_rst_n = 1'b0;
     presetn = 1'b0;
-    core_reset_seen = 1'b1;
-    apb_reset_seen = 1'b1;
     fall = $time;
     fork
       begin
