@@ -249,16 +249,20 @@ Resets
 item                core_rst_n alone                       presetn alone
 ==================  =====================================  =====================================
 minimum length      8 clk_core cycles                      4 pclk cycles
-est_tready          0 from the second clk_core edge        unaffected
-                    after the fall, until a configuration
-                    is staged after the rise, at least
-                    127 clk_core cycles later
+est_tready          0 from the second clk_core edge        0 from at most 2 pclk and 3 clk_core
+                    after the fall, until a configuration  edges after the fall, until the reset
+                    is staged after the rise, at least     configuration is staged after the
+                    127 clk_core cycles later              rise
 res_tvalid          0 from the second clk_core edge        unaffected
                     after the fall until after the rise
-subbands in flight  lost, results in the FIFO included     continue with the staged set
-staged set          lost, the committed set is             kept, then replaced by the reset
-                    transferred again after the rise       values once they are transferred
-pending errors      lost                                   kept in clk_core, delivered later
+subbands in flight  lost, results in the FIFO included     continue with their snapshots
+staged set          lost, the committed set is             dropped, the reset values are
+                    transferred again after the rise       transferred after the rise
+handshakes          the pclk side ends the one in flight   the clk_core side ends the one in
+                    within 3 pclk cycles of the fall;      flight within 3 clk_core cycles of
+                    COMMIT_PENDING reads 1 from then       the reset being applied in pclk
+                    until the set is staged again
+pending errors      lost                                   lost
 ERROR               kept                                   0
 SUBBAND_COUNT       counter 0, read 0 after the next       mirror 0, reads the counter after the
                     mirror update                          next mirror update
@@ -268,10 +272,13 @@ irq                 follows ERROR                          0
 ==================  =====================================  =====================================
 
 With both resets together, every register returns to its reset value. After both end, the reset
-configuration is transferred and ``est_tready`` rises. At power-up both resets must be asserted
-together, for at least their minimum lengths, with pclk at most 30 ns. An APB access in the first pclk cycle after
-the APB reset ends, and an estimate beat in the first cycle in which ``est_tready`` is 1 after a
-core reset, are served normally.
+configuration is transferred and ``est_tready`` rises. At power-up the resets may come in either
+order, each for at least its minimum length, with pclk at most 30 ns: each reset also ends the
+other domain's side of the handshakes, so a domain that starts unknown is cleared by whichever
+reset comes second. Until both domains have been reset, the outputs of the one not yet reset are
+undefined, and ERROR may hold bits from events that a core not yet reset reported. An APB access
+in the first pclk cycle after the APB reset ends, and an estimate beat in the first cycle in
+which ``est_tready`` is 1 after a core reset, are served normally.
 
 Concurrent requests
 -------------------

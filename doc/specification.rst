@@ -341,8 +341,8 @@ Clocks and resets
 -----------------
 
 clk_core (709 ps) and pclk (10 ns) are asynchronous. The only crossings are the configuration
-transfer, the error events, the subband counter and two status levels, all in ``bse_registers``,
-and the two reset synchronizers.
+transfer, the error events, the subband counter, two status levels and two hold levels, all in
+``bse_registers``, and the two reset synchronizers.
 
 =============================  ======================================================================
 crossing                       method
@@ -352,6 +352,8 @@ error events                   pending bits in clk_core, four-phase request and 
                                held in clk_core during the handshake
 SUBBAND_COUNT                  continuous request and acknowledge into a pclk mirror
 CORE_BUSY, CONFIG_STAGED       two-flop synchronizers
+core_hold, apb_hold            two-flop synchronizers of a register level: each reset ends the
+                               other domain's side of the handshakes
 =============================  ======================================================================
 
 Both resets are active low. Each is synchronized by two flops in its own domain and applied
@@ -373,28 +375,43 @@ presetn        4 pclk cycles               2 synchronizer cycles, 1 cycle of clo
 A core reset alone returns every clk_core register to its reset value. Subbands in flight, the
 staged set, pending error events, the subband counter and the results in the FIFO are lost.
 ``est_tready`` and ``res_tvalid`` are 0 from the second clk_core edge after ``core_rst_n`` falls
-until after it rises. The pclk side then transfers the committed set again, and ``est_tready``
-rises only after that. A frame cut by the reset continues on the stream as a new frame, which the
-framing rules discard. The ERROR bits in pclk are kept, and SUBBAND_COUNT reads 0 after the next
-mirror update.
+until after it rises. The pclk side sees the reset through ``core_hold`` (below) and ends any
+handshake in flight: the configuration request and its delivered flag return to 0, COMMIT_PENDING
+is set (outside an access's setup phase, as for the automatic transfer), and error and counter
+requests are not taken while ``core_hold`` is seen. The pclk side then transfers the committed set
+again, and ``est_tready`` rises only after that. A frame cut by the reset continues on the stream
+as a new frame, which the framing rules discard. The ERROR bits in pclk are kept, and
+SUBBAND_COUNT reads 0 after the next mirror update.
 
 A pclk reset alone returns the APB registers, the committed copy, ERROR, IRQ_ENABLE, the counter
 mirror and ``irq`` to their reset values, and ``apb_pready`` is 0 while it is applied. clk_core
-keeps running subbands with its staged set. After the reset ends, the reset values of the
-configuration are transferred, and they apply from the first subband whose accumulation starts
-after they are staged.
+sees the applied reset through a two-flop synchronizer (``apb_hold``) and ends its side of every
+handshake: the configuration acknowledge, the error request and pending error events, and the
+counter request return to 0, and the staged set is dropped, so ``est_tready`` is 0 until the
+reset configuration has been staged. Subbands whose accumulation has started continue with their
+snapshots. After the reset ends, the reset values of the configuration are transferred, and they
+apply from the first subband whose accumulation starts after they are staged.
 
 With both resets applied together, both domains return to reset. After both end, the reset
 configuration is transferred and ``est_tready`` rises. The handshakes tolerate either side being
 reset in any cycle. The interface document gives the outcome for each case.
 
+Each reset thus also clears the other domain's side of the handshakes. At power-up the two
+resets may therefore come in either order: every register of a domain that has not been reset
+holds an unknown value, which reaches the other domain through the synchronizers, and the reset
+that comes second clears both sides again. Until both domains have been reset, the outputs of the
+domain not yet reset are undefined, and ERROR may hold bits that a core not yet reset reported.
+
+``core_hold`` is a clk_core register, 1 during the core reset and during the wait below, and 0
+otherwise. It is high for at least 8 + 127 clk_core cycles (96 ns), so pclk sees it for at least
+three of its cycles at periods up to 30 ns. ``apb_hold`` follows the synchronized pclk reset,
+which is applied for at least 4 pclk cycles (40 ns), 56 clk_core cycles.
+
 After a core reset ends, clk_core waits 127 clk_core cycles (90 ns) before it takes a
-configuration request or starts an error or counter handshake. The wait covers the three pclk
-cycles in which the pclk side can still act on a handshake from before the reset. It also covers
-power-up, where both resets must be asserted together: the core reset ends first, and the request
-flop in pclk holds an unknown value until ``presetn`` has been synchronized and applied, which
-takes 3 pclk cycles. With 10 cycles of core reset and synchronizer, the wait holds for pclk
-periods up to 30 ns.
+configuration request or starts an error or counter handshake, and it takes none while
+``apb_hold`` is 1. The wait covers the three pclk cycles in which the pclk side can still act on
+a handshake from before the reset, until it sees ``core_hold``. With 10 cycles of core reset and
+synchronizer, the wait holds for pclk periods up to 30 ns.
 
 Modes
 -----

@@ -224,12 +224,28 @@ module bse_registers
   // setup phase so that the pending state sampled for pslverr stays valid until the access.
   assign automatic_start = !config_staged_sync && !apb_setup;
 
+  // A core reset, seen here as core_hold_sync, ends any handshake in flight: the request and
+  // the delivered flag return to 0 and the transfer is pending, so the committed set is copied
+  // again once clk_core is ready. The pending flag rises outside the setup phase only, as for
+  // the automatic start, and a COMMIT accepted in the window still reloads the committed copy.
+  logic core_hold_sync;
+
   always_ff @(posedge pclk) begin
     if (preset) begin
       commit_pending <= 1'b1;
       config_request <= 1'b0;
       config_delivered <= 1'b0;
       config_reload <= 1'b1;
+    end
+    else if (core_hold_sync) begin
+      config_request <= 1'b0;
+      config_delivered <= 1'b0;
+      if (commit_accept || !apb_setup) begin
+        commit_pending <= 1'b1;
+      end
+      if (commit_accept) begin
+        config_reload <= 1'b1;
+      end
     end
     else if (!commit_pending) begin
       if (commit_accept || automatic_start) begin
@@ -260,6 +276,7 @@ module bse_registers
   // The committed copy has no reset. After presetn it is loaded from the editable registers,
   // which then hold their reset values, when the automatic transfer raises its request.
   assign committed_load = !preset
+                       && !core_hold_sync
                        && commit_pending
                        && !config_request
                        && !config_delivered
@@ -290,12 +307,12 @@ module bse_registers
   logic [2:0] error_set;
   logic [2:0] error_next;
 
-  assign error_take = error_request_sync && !error_acknowledge;
+  assign error_take = error_request_sync && !error_acknowledge && !core_hold_sync;
   assign error_set = error_take ? error_vector : 3'b000;
   assign error_next = (error_bits & ~error_clear) | error_set;
 
   always_ff @(posedge pclk) begin
-    if (preset) begin
+    if (preset || core_hold_sync) begin
       error_acknowledge <= 1'b0;
     end
     else if (error_take) begin
@@ -325,10 +342,10 @@ module bse_registers
   logic [31:0] count_snapshot;
   logic        count_take;
 
-  assign count_take = count_request_sync && !count_acknowledge;
+  assign count_take = count_request_sync && !count_acknowledge && !core_hold_sync;
 
   always_ff @(posedge pclk) begin
-    if (preset) begin
+    if (preset || core_hold_sync) begin
       count_acknowledge <= 1'b0;
     end
     else if (count_take) begin
@@ -374,6 +391,15 @@ module bse_registers
     .q(count_request_sync)
   );
 
+  logic core_hold;
+
+  bse_sync u_core_hold_sync (
+    .clk(pclk),
+    .rst(preset),
+    .d(core_hold),
+    .q(core_hold_sync)
+  );
+
   bse_sync #(
     .WIDTH(2)
   ) u_status_sync (
@@ -409,6 +435,18 @@ module bse_registers
     .q(count_acknowledge_sync)
   );
 
+  // A pclk reset, seen here as apb_hold, ends the clk_core side of every handshake and drops
+  // the staged set, so that clk_core takes no request, acknowledge or data that pclk held
+  // before its reset, and est_tready stays low until the reset configuration is staged.
+  logic apb_hold;
+
+  bse_sync u_apb_hold_sync (
+    .clk(clk),
+    .rst(rst),
+    .d(preset),
+    .q(apb_hold)
+  );
+
   // configuration transfer, clk_core side. The copy waits for the hold-off below, so that a
   // core reset that ends before presetn has cleared the pclk request (both resets asserted
   // together at power-up) never takes a request that pclk did not make.
@@ -418,7 +456,7 @@ module bse_registers
   assign config_copy = handshake_ready && config_request_sync && !config_acknowledge;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || apb_hold) begin
       config_acknowledge <= 1'b0;
       cfg_staged_valid <= 1'b0;
     end
@@ -454,7 +492,19 @@ module bse_registers
     end
   end
 
-  assign handshake_ready = !rst && holdoff == '0;
+  assign handshake_ready = !rst && !apb_hold && holdoff == '0;
+
+  // core_hold tells pclk that clk_core is in reset or in the wait after it. It is high for at
+  // least the 8 cycles of the shortest core reset and the 127 of the wait (96 ns), so that the
+  // pclk side sees it for several pclk cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_hold <= 1'b1;
+    end
+    else begin
+      core_hold <= holdoff != '0;
+    end
+  end
 
   // error events
   logic [2:0] error_pending;
@@ -468,7 +518,7 @@ module bse_registers
                      && error_collected != 3'b000;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || apb_hold) begin
       error_pending <= 3'b000;
       error_request <= 1'b0;
     end
@@ -507,7 +557,7 @@ module bse_registers
   assign count_launch = handshake_ready && !count_request && !count_acknowledge_sync;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || apb_hold) begin
       count_request <= 1'b0;
     end
     else if (count_launch) begin

@@ -76,6 +76,17 @@ scheme = "synchroniser"
 from = ["u_registers.cfg_staged_valid*", "u_store.core_busy*"]
 reason = "CONFIG_STAGED and CORE_BUSY, levels into two-flop synchronisers in pclk"
 
+# each reset ends the other domain's side of the handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_hold*"]
+reason = "clk_core in reset or in the wait after it, a level into a two-flop synchroniser in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.hold_q*"]
+reason = "the synchronised APB reset, a level into a two-flop synchroniser in clk_core"
+
 # held data, taken under the synchronised request
 [[crossing]]
 scheme = "qualified"
