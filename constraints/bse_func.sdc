@@ -129,6 +129,16 @@ set_max_delay 709 -ignore_clock_latency -from [get_cells u_registers.count_snaps
 # count snapshot: held data, no hold relation
 set_false_path -hold -from [get_cells u_registers.count_snapshot*] -to [get_pins u_registers.subband_count_mirror*/D]
 
+# core hold, clk_core into a two-flop synchroniser in pclk
+set_max_delay 709 -ignore_clock_latency -from [get_cells u_registers.core_hold*] -to [get_pins u_registers.u_core_hold_sync.meta_q*/D]
+# core hold: asynchronous, no hold relation
+set_false_path -hold -from [get_cells u_registers.core_hold*] -to [get_pins u_registers.u_core_hold_sync.meta_q*/D]
+
+# synchronised APB reset, pclk into a two-flop synchroniser in clk_core
+set_max_delay 709 -ignore_clock_latency -from [get_cells u_apb_reset.hold_q*] -to [get_pins u_registers.u_apb_hold_sync.meta_q*/D]
+# synchronised APB reset: asynchronous, no hold relation
+set_false_path -hold -from [get_cells u_apb_reset.hold_q*] -to [get_pins u_registers.u_apb_hold_sync.meta_q*/D]
+
 # count acknowledge, pclk into a two-flop synchroniser in clk_core
 set_max_delay 709 -ignore_clock_latency -from [get_cells u_registers.count_acknowledge*] -to [get_pins u_registers.u_count_acknowledge_sync.meta_q*/D]
 # count acknowledge: asynchronous, no hold relation
