@@ -116,10 +116,8 @@ set_max_delay 709 -ignore_clock_latency -from [get_cells u_registers.core_hold*]
 # core hold: asynchronous, no hold relation
 set_false_path -hold -from [get_cells u_registers.core_hold*] -to [get_pins u_registers.u_core_hold_sync.meta_q*/D]
 
-# synchronised APB reset, pclk into a two-flop synchroniser in clk_core
-set_max_delay 709 -ignore_clock_latency -from [get_cells u_apb_reset.hold_q*] -to [get_pins u_registers.u_apb_hold_sync.meta_q*/D]
-# synchronised APB reset: asynchronous, no hold relation
-set_false_path -hold -from [get_cells u_apb_reset.hold_q*] -to [get_pins u_registers.u_apb_hold_sync.meta_q*/D]
+# The synchronised APB reset needs no bound here: test_mode takes it from presetn, which case
+# analysis holds, so it has no path into its clk_core synchroniser.
 
 # count acknowledge, pclk into a two-flop synchroniser in clk_core
 set_max_delay 709 -ignore_clock_latency -from [get_cells u_registers.count_acknowledge*] -to [get_pins u_registers.u_count_acknowledge_sync.meta_q*/D]
