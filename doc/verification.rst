@@ -193,3 +193,32 @@ Three mutants survive, and none of them changes a port:
 A comparison of the ports in every cycle between the RTL and each of these mutated netlists,
 over the eleven runs from five random start states, showed no difference. The same comparison
 showed differences for the mutants that the ``+test=test_mode`` and ``+test=errors`` runs catch.
+
+Four-state reset run
+--------------------
+
+``make reset-x`` runs ``tests/reset_x/reset_x_tb.sv`` in the four-state simulator, on the RTL and
+on the synthesized netlist with the kit's cell models, from a start in which every register and
+memory word is unknown. Each reset is applied at its minimum length (8 clk_core cycles, 4 pclk
+cycles) in three orders:
+
+=============  =====================================================================
+order          sequence
+=============  =====================================================================
+together       both resets, then ``core_rst_n`` alone, ``presetn`` alone and both again
+core_first     ``core_rst_n`` alone, ``presetn`` 200 ns later, then ``core_rst_n`` alone
+apb_first      ``presetn`` alone, ``core_rst_n`` 200 ns later, then ``presetn`` alone
+=============  =====================================================================
+
+``est_tready``, ``res_tvalid``, ``res_tlast``, ``apb_pready``, ``apb_pslverr`` and ``irq`` must
+be known in the first cycle after their own reset rises, and ``est_tready`` and ``res_tvalid``
+must be 0 then. From the end of a domain's own reset, once the other domain's reset has also
+ended, its control outputs must stay known in every cycle. A status read starts in the first
+pclk cycle after each ``presetn`` and must complete with known data, and ``est_tready`` must rise
+within 1.5 us of each reset. ``make reset-x-fails`` runs the same check on a copy of the RTL
+whose reset synchronizer never applies its reset, and passes only when that run reports a miss.
+
+On the frozen RTL the netlist run missed in core_first (``est_tready`` unknown from 276 to
+308 ns) and in apb_first (from 394 to 1,878 ns), because the clk_core and pclk sides of the
+handshakes took unknown values from a domain not yet reset. Since each reset also ends the other
+domain's side of the handshakes, all three orders pass on the RTL and on the netlist.
