@@ -109,6 +109,15 @@ the design area with the macros, and utilization is over the core.
      - 0
      - 28,715
      - feed points at crossings, M8 and M9 doubled
+   * - reset-2
+     - GDS
+     - +6.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 28,659
+     - each reset ends both sides of the handshakes
 
 syn-lanes
 ---------
@@ -260,3 +269,48 @@ The last row comes from ``signoff run --only ir,drc,grid,routing`` on a trial bu
 commit. The flow's own setup slack moved from +8.0 to +18.5 ps with the new grid, and hold stayed
 at +6.2 ps.
 
+
+reset-2
+-------
+
+The four-state reset run in the order core_first, which had dropped out of ``make reset-x``, was
+put back, and both it and apb_first failed on the netlist of the frozen RTL. In each, the domain
+reset first took unknown values from the other domain's side of a handshake, and the second reset
+did not clear them, since it only reset its own side. With core_first, clk_core copied an unknown
+configuration request and ``est_tready`` stayed unknown until 308 ns, after ``presetn`` had
+ended at 271 ns. With apb_first, the pclk request, delivered and pending flags became unknown
+from the acknowledge of a core not yet reset, and stayed so from 394 to 1,878 ns, past the later
+core reset.
+
+Each reset now ends the other domain's side too (commit bd1eb0f, the first RTL change after the
+freeze). clk_core sends ``core_hold``, a register at 1 during its reset and the 127-cycle wait,
+through a synchronizer into pclk, which then drops the request in flight and sets the transfer
+pending. The synchronized pclk reset crosses into clk_core as ``apb_hold``, which clears the
+acknowledge, the staged set and the error and counter requests. The two new crossings got the
+bound of the others (d64fd1b), and the shift constraints lost the APB one again, since it matched
+no path there.
+
+==========================================  ===============  ===============
+item                                        ir-1             reset-2
+==========================================  ===============  ===============
+make reset-x, netlist: together             pass             pass
+make reset-x, netlist: core_first           not run          pass
+make reset-x, netlist: apb_first            miss             pass
+synthesized cells                           74,309           72,931
+setup WNS, TNS (SS, extracted)              +18.5 ps, 0      +6.5 ps, 0
+hold WNS (FF, func and shift)               +6.2 ps          +8.6 ps
+SRAM inputs, hold at FF (1,400 pins)        +8.3 ps          +10.4 ps
+clk_core insertion max, mean (SS)           355.7, 336.7 ps  345.9, 319.4 ps
+clk_core skew over all sinks                33.8 ps          46.9 ps
+pclk insertion, skew                        not recorded     236.7, 16.2 ps
+flops behind clock gates                    99.2%            99.2%
+SLVT share                                  9.1%             10.8%
+router violations, overflow                 0, 0             0, 0
+==========================================  ===============  ===============
+
+The reset-2 figures come from the flow's reports (build/bse/final/timing.txt and clock_tree.txt)
+and ``make metrics`` on the layout with the shift constraint fix. The bench passed on bd1eb0f
+with 99.7% of lines and 99.1% of branches covered (``make bench``). The one new line left
+uncovered was a COMMIT accepted in the pclk cycle in which the core hold is first seen. Setup
+lost 12 ps against ir-1, on a lane multiplier path as before. The cause was not looked into,
+since the sign-off run on d64fd1b read setup at +14.2 ps, 8 ps better than the flow.
