@@ -249,7 +249,7 @@ Resets
 item                core_rst_n alone                       presetn alone
 ==================  =====================================  =====================================
 minimum length      8 clk_core cycles                      4 pclk cycles
-est_tready          0 from the second clk_core edge        0 from at most 2 pclk and 3 clk_core
+est_tready          0 from the second clk_core edge        0 from at most 2 pclk and 4 clk_core
                     after the fall, until a configuration  edges after the fall, until the reset
                     is staged after the rise, at least     configuration is staged after the
                     127 clk_core cycles later              rise
@@ -259,7 +259,7 @@ subbands in flight  lost, results in the FIFO included     continue with their s
 staged set          lost, the committed set is             dropped, the reset values are
                     transferred again after the rise       transferred after the rise
 handshakes          the pclk side ends the one in flight   the clk_core side ends the one in
-                    within 3 pclk cycles of the fall;      flight within 3 clk_core cycles of
+                    within 4 pclk cycles of the fall;      flight within 3 clk_core cycles of
                     COMMIT_PENDING reads 1 from then       the reset being applied in pclk
                     until the set is staged again
 pending errors      lost                                   lost
