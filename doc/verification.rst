@@ -147,7 +147,14 @@ LANES 8, in the bench check of the sign-off command on a machine shared with oth
        followed by a beat that waits for ``est_tready``. A core reset started in each of 96
        successive clk_core cycles of a commit, an APB reset in each of 12 pclk cycles of a
        commit, and resets in 40 positions of an error transfer. Each is followed by traffic
-       that must use the expected set or set the expected ERROR bit.
+       that must use the expected set or set the expected ERROR bit. A COMMIT set up in each
+       pclk cycle from 3 before to 14 after the fall of an 8-cycle core reset, after edits of
+       CORR_SHIFT, MAX_PICKS and SINR_MIN. A COMMIT that returns ``apb_pslverr`` = 0 must give
+       the new set to the first subband after ``est_tready`` rises, and one that returns 1 must
+       leave the old set in use. An APB reset at its minimum length in mid-traffic and when
+       idle, during which ``est_tready`` must be 0 from the third clk_core edge after the second
+       pclk edge until ``apb_pready`` is 1 again. STATUS must then show the set staged, and the
+       next subband must use the reset values.
      - 0.7
    * - ``+test=test_mode``
      -
@@ -164,6 +171,13 @@ LANES 8, in the bench check of the sign-off command on a machine shared with oth
        the transfer that a held core reset leaves pending, a write right after COMMIT, and
        SUBBAND_COUNT after traffic.
      - 0.04
+
+The ``+test=resets`` run fails on the present RTL. After an APB reset alone, ``est_tready`` is
+still 1 after the third clk_core edge that follows the second pclk edge of the reset, and is 0
+only from the fourth. That is one clk_core edge later than the interface's reset table allows.
+Every COMMIT of the sweep around a core reset behaves as the interface requires. The six set up
+from 3 pclk cycles before the fall to 2 after it are accepted, and the twelve from 3 to 14 cycles
+after it are refused.
 
 The eleven runs take about 3 seconds together. The workload run gave
 ``FIGURE subband_cycles 4372`` and ``FIGURE cycles 141427`` at LANES 8, 20 cycles above

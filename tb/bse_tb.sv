@@ -125,6 +125,11 @@ module bse_tb;
   int apb_low_edges;
   int apb_high_edges;
   int apb_reset_count;
+  bit apb_hold_armed;
+  bit apb_hold_window;
+  bit apb_hold_failed;
+  int apb_hold_edges;
+  int apb_hold_checks;
   logic previous_res_valid;
   logic previous_res_ready;
   logic [63:0] previous_res_data;
@@ -334,6 +339,21 @@ module bse_tb;
       flush_expected();
     end
 
+    // presetn alone drops the staged set 2 pclk and 3 clk_core edges after it falls
+    if (apb_hold_window) begin
+      apb_hold_edges = apb_hold_edges + 1;
+    end else begin
+      apb_hold_edges = 0;
+    end
+    if (apb_hold_edges > 3) begin
+      apb_hold_checks++;
+      if (est_tready !== 1'b0 && !apb_hold_failed) begin
+        apb_hold_failed = 1;
+        fail($sformatf("est_tready is %b after %0d clk_core edges of the applied presetn", est_tready,
+                       apb_hold_edges - 1));
+      end
+    end
+
     // in test_mode the core reset acts from the first edge
     if (test_mode === 1'b1 && core_rst_n === 1'b0 && (started || core_low_edges > 1)) begin
       assert (est_tready === 1'b0) else fail("est_tready is not 0 while core_rst_n is 0 in test_mode");
@@ -380,6 +400,16 @@ module bse_tb;
 
     if (presetn === 1'b0 && apb_low_edges >= APB_RESET_EDGES) begin
       assert (apb_pready === 1'b0) else fail("apb_pready is not 0 during presetn");
+    end
+
+    // The reset configuration is loaded into the committed copy only once the APB reset is no
+    // longer applied, so the est_tready window ends at the first edge that sees apb_pready at 1.
+    if (apb_hold_armed && presetn === 1'b0 && apb_low_edges == 2) begin
+      apb_hold_window = 1;
+      apb_hold_failed = 0;
+    end
+    if (presetn === 1'b1 && apb_pready === 1'b1) begin
+      apb_hold_window = 0;
     end
     if (presetn === 1'b0 && apb_low_edges > APB_RESET_EDGES) begin
       assert (irq === 1'b0) else fail("irq is not 0 during presetn");
@@ -1558,6 +1588,147 @@ module bse_tb;
     end
   endtask
 
+  // a COMMIT set up from 3 pclk cycles before to 14 after a core reset of 8 cycles falls
+  task automatic commit_around_core_reset(input int first);
+    int committed;
+    int target;
+    int r;
+    int accepted;
+    int refused;
+    string outcomes;
+    logic [31:0] value;
+    logic slverr;
+    bit ready_before;
+    int resets_before;
+
+    apb_lock();
+    wait_commit_done("the transfer before the COMMIT sweep");
+    write_config(2, 0);
+    commit_write(2);
+    wait_commit_done("the commit before the COMMIT sweep");
+    committed = 2;
+    accepted = 0;
+    refused = 0;
+    outcomes = "";
+
+    for (int offset = -3; offset <= 14; offset++) begin
+      automatic int delay = offset + 3;
+      r = first + offset + 3;
+      target = (committed == 2) ? 4 : 2;
+      write_config(target, 0);
+      resets_before = core_reset_count;
+      @(posedge pclk);
+
+      // The record is offered during the reset, so its first beat goes in the first cycle in
+      // which est_tready is 1 again.
+      fork
+        begin
+          repeat (4) @(negedge pclk);
+          core_reset_start(8);
+          fork
+            send_range(r, r);
+          join_none
+          wait_stream_ready(20000);
+        end
+        begin
+          repeat (delay) @(negedge pclk);
+          apb_access(1'b1, CTRL, 32'h1, value, slverr);
+          ready_before = est_tready === 1'b1 && core_reset_count > resets_before && core_rst_n === 1'b1;
+          if (slverr === 1'b0) begin
+            accepted++;
+            required_config[r] = ready_before ? -1 : target;
+            committed = target;
+          end else if (slverr === 1'b1) begin
+            refused++;
+            required_config[r] = committed;
+          end else begin
+            fail($sformatf("apb_pslverr %b on a COMMIT %0d pclk cycles from a core reset", slverr, offset));
+          end
+          if (ready_before && slverr === 1'b0) begin
+            note($sformatf("COMMIT %0d pclk cycles from a core reset accepted after est_tready rose", offset));
+          end
+          outcomes = {outcomes, $sformatf("%b", slverr)};
+        end
+      join
+      wait (range_busy == 0);
+
+      wait_commit_done($sformatf("a COMMIT %0d pclk cycles from a core reset", offset));
+      apb_check(CTRL, 32'h0, $sformatf("CTRL after a COMMIT %0d pclk cycles from a core reset", offset));
+      wait_drain(100000);
+      if (used_config[r] != required_config[r] && required_config[r] >= 0) begin
+        fail($sformatf("record %0d used configuration %0d after a COMMIT %0d pclk cycles from a core reset, expected %0d",
+                       r, used_config[r], offset, required_config[r]));
+      end
+    end
+    apb_unlock();
+    $display("COMMIT from -3 to 14 pclk cycles around a core reset: apb_pslverr %s, %0d accepted, %0d refused",
+             outcomes, accepted, refused);
+    print_configs(first, first + 17);
+  endtask
+
+  // presetn alone at its minimum length, in mid-traffic and then idle
+  task automatic presetn_stream_window(input int first);
+    int checks_before;
+    logic [31:0] status;
+
+    commit_config(2);
+    checks_before = apb_hold_checks;
+    required_config[first + 1] = 3;
+    required_config[first + 2] = 3;
+    fork
+      send_range(first, first + 2);
+    join_none
+    while (!(current_record == first + 1 && current_beat >= 20)) begin
+      @(posedge clk_core);
+    end
+    apb_lock();
+    apb_hold_armed = 1;
+    first_access_after_presetn(4);
+    apb_hold_armed = 0;
+    wait_transfer_after_presetn("presetn at its minimum length in mid-traffic");
+    apb_read(STATUS, status, 0);
+    if (status[0] !== 1'b0 || status[2] !== 1'b1) begin
+      fail($sformatf("STATUS reads %08h after the transfer that follows presetn in mid-traffic", status));
+    end
+    after_presetn_checks();
+    apb_unlock();
+    wait (range_busy == 0);
+    wait_drain(100000);
+    if (apb_hold_checks == checks_before) begin
+      fail("est_tready was not checked during presetn in mid-traffic");
+    end
+
+    // idle, with est_tready at 1 before the reset and the record offered once it has fallen
+    commit_config(2);
+    wait_stream_ready(20000);
+    checks_before = apb_hold_checks;
+    required_config[first + 3] = 3;
+    apb_lock();
+    apb_hold_armed = 1;
+    fork
+      begin
+        wait (apb_hold_edges > 3);
+        send_range(first + 3, first + 3);
+      end
+    join_none
+    first_access_after_presetn(4);
+    apb_hold_armed = 0;
+    wait_transfer_after_presetn("presetn at its minimum length when idle");
+    apb_read(STATUS, status, 0);
+    if (status !== 32'h4 && status !== 32'h6) begin
+      fail($sformatf("STATUS reads %08h after the transfer that follows presetn", status));
+    end
+    wait_stream_ready(20);
+    after_presetn_checks();
+    apb_unlock();
+    wait (range_busy == 0);
+    wait_drain(100000);
+    if (apb_hold_checks - checks_before < 40) begin
+      fail($sformatf("est_tready was checked in %0d clk_core cycles of presetn alone", apb_hold_checks - checks_before));
+    end
+    print_configs(first, first + 3);
+  endtask
+
   task automatic run_resets();
     int r;
     int target;
@@ -1732,6 +1903,10 @@ module bse_tb;
     end
     apb_unlock();
     wait_drain(20000);
+
+    commit_around_core_reset(214);
+    presetn_stream_window(232);
+
     apb_lock();
     final_count_check();
     apb_unlock();
@@ -1983,6 +2158,11 @@ module bse_tb;
     apb_low_edges = 0;
     apb_high_edges = 0;
     apb_reset_count = 0;
+    apb_hold_armed = 0;
+    apb_hold_window = 0;
+    apb_hold_failed = 0;
+    apb_hold_edges = 0;
+    apb_hold_checks = 0;
     started = 0;
     presenting = 0;
     gap_percent = 0;

@@ -445,7 +445,18 @@ def resets():
     for s in range(40):
         records.append(make_record(16, len(records), rng.getrandbits(32), beats=1))
         records.append(make_record(0, len(records), rng.getrandbits(32), groups=1, beats=1))
+
+    # COMMIT around the first pclk cycle that sees a core reset, then presetn at its minimum length
+    swept = []
+    for s in range(18):
+        swept.append(make_record(8, len(records), rng.getrandbits(32), rng.randint(0, 2), options=(2, 4)))
+        records.append(swept[-1])
+    for s in range(4):
+        swept.append(make_record(8, len(records), rng.getrandbits(32), rng.randint(0, 2), options=(2, 3)))
+        records.append(swept[-1])
     write_case("resets", configs, records)
+    for record in swept:
+        assert record["results"][0] != record["results"][1]
 
 
 def test_mode():
