@@ -155,7 +155,7 @@ LANES 8, in the bench check of the sign-off command on a machine shared with oth
        idle, during which ``est_tready`` must be 0 from the third clk_core edge after the second
        pclk edge until ``apb_pready`` is 1 again. STATUS must then show the set staged, and the
        next subband must use the reset values.
-     - 0.7
+     - 0.8
    * - ``+test=test_mode``
      -
      - ``test_mode`` at 1 and ``scan_en`` at 0 from power-up. Two subbands with ``res_tready``
