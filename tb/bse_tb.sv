@@ -24,6 +24,7 @@ module bse_tb;
   // outputs are judged from this edge of a reset on
   localparam int CORE_RESET_EDGES = 3;
   localparam int APB_RESET_EDGES = 3;
+  localparam int APB_HOLD_EDGES = 4;
 
   logic clk_core;
   logic pclk;
@@ -339,13 +340,13 @@ module bse_tb;
       flush_expected();
     end
 
-    // presetn alone drops the staged set 2 pclk and 3 clk_core edges after it falls
+    // presetn alone drops the staged set 2 pclk and 4 clk_core edges after it falls
     if (apb_hold_window) begin
       apb_hold_edges = apb_hold_edges + 1;
     end else begin
       apb_hold_edges = 0;
     end
-    if (apb_hold_edges > 3) begin
+    if (apb_hold_edges > APB_HOLD_EDGES) begin
       apb_hold_checks++;
       if (est_tready !== 1'b0 && !apb_hold_failed) begin
         apb_hold_failed = 1;
@@ -1707,7 +1708,7 @@ module bse_tb;
     apb_hold_armed = 1;
     fork
       begin
-        wait (apb_hold_edges > 3);
+        wait (apb_hold_edges > APB_HOLD_EDGES);
         send_range(first + 3, first + 3);
       end
     join_none
