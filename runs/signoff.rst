@@ -68,5 +68,66 @@ command notes. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal an
 cells' pins without device extraction. The macros are black boxes taken as their LEF pins. The
 antenna check does not apply, since the kit has no antenna rules.
 
-The project's own checks on the same layout are listed in the README. The four-state reset run
-misses in one order, which ``signoff/pending`` lists.
+The project's own checks on the same layout were listed in the README of that commit. The
+four-state reset run missed in one order, which ``signoff/pending`` listed then.
+
+signoff-3: reset-2 layout, commit d64fd1b
+-----------------------------------------
+
+The first whole run after the reset change (run reset-2 of ``runs/runs.rst``) failed two checks::
+
+    FAIL  exceptions   2 of 3 items passed, 2877 s
+            fail paths: 2 of 58 exceptions match no path in any mode: set_max_delay at constraints/bse_shift.sdc:120, set_false_path at constraints/bse_shift.sdc:122
+    FAIL  record       18 of 21 items passed, 0 s
+            fail bench_slot_start_ns: 1018, recorded as 978 (within 19.6)
+            fail excepted_endpoints: 3382, recorded as 3376 (within 0.02)
+            fail exceptions: 58, recorded as 50 (within 0.02)
+    SIGNOFF FAIL bse (not signed off): 27 passed; failed: exceptions, record
+
+The two shift constraints bounded the synchronized APB reset into clk_core, which case analysis
+holds constant in shift, so they were removed. The record only compared the figures of signoff-2,
+which the change moved on purpose: est_tready now rises later after reset, since the pclk side
+waits for the core hold, and the new crossings bring new exceptions. Every other check passed,
+with setup at +14.2 ps and hold at +7.4 ps.
+
+signoff-4: reset-2 layout, commit 5c3aca1
+-----------------------------------------
+
+The layout is that of signoff-3 with the shift constraint fix. The bench had gained the COMMIT
+sweep around a core reset and the ``est_tready`` window after ``presetn``. The command was run
+with ``-j 8 --record``::
+
+    PASS  crossings    12 of 12 items passed, 311 s
+    PASS  slack        36 of 36 items passed, 561 s
+    PASS  exceptions   3 of 3 items passed, 1987 s
+    PASS  bench        15 of 15 items passed, 2496 s
+    PASS  power        4 of 4 items passed, 3234 s
+    PASS  ir           2 of 2 items passed, 3598 s
+    PASS  drc          3 of 3 items passed, 3723 s
+    PASS  gatesim      22 of 22 items passed, 3883 s
+    PASS  mutants      2 of 2 items passed, 3948 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================================  =========================================================
+item                                      result
+========================================  =========================================================
+setup, func, SS                           +14.2 ps, g_lane[2].u_lane.b_q[10] to part_iq_high_q[22]
+setup, func, TT and FF                    +151.8 ps and +192.4 ps
+setup, shift, SS                          +504.7 ps
+hold, func and shift, FF                  +7.4 ps, scan_in[5] to a scan input in u_select
+hold, func and shift, SS and TT           +22.4 ps and +14.3 ps
+clk_core latency at SS, skew              295.4 ps mean at the port registers, 42.0 ps
+port register skew, clk_core at SS        13.8 ps against 35.5 ps
+clock slew                                41.7 ps against 60 ps
+static IR drop                            VDD 2.17% (15.2 mV), VSS 2.25% (15.8 mV) against 3%
+workload power at TT                      126.4 mW, of which 69.8 mW in the macros
+DRC                                       258 rules, 0 violations
+coverage                                  99.8% of lines, 99.3% of branches
+mutants                                   28 of 30 over all modules, 19 of 20 in control logic
+synthesized cells, placed cells           72,919 and 91,551
+core, die                                 245.8 x 164.2 um, 250.1 x 168.5 um
+========================================  =========================================================
+
+The notes of signoff-2 on the SRAM views, LVS and antennas hold here too. The project's own
+checks on the same layout are listed in the README, and all of them pass.

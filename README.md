@@ -6,49 +6,49 @@ users on 32 beams, accumulates their cross-correlations and per-beam powers in e
 multiply-accumulate lanes, estimates each candidate's SINR against per-beam noise floors and the
 leakage of co-scheduled users, and picks up to 8 users greedily. Estimates arrive on a 128-bit
 AXI4-Stream, results leave on a 64-bit AXI4-Stream, and configuration is on APB. The macro holds
-about 74,000 synthesized cells (92,000 after layout) and twelve SRAM macros.
+about 73,000 synthesized cells (92,000 after layout) and twelve SRAM macros.
 
 ![bse after routing](doc/images/bse_layout.png)
 
-**Status: signed off by the sign-off command, one own check open.** The whole run
-`signoff run signoff/bse.toml` gave SIGNOFF PASS on commit `120687d` (run signoff-2 in
-`runs/signoff.rst`), in both modes at every corner. The four-state reset run still misses in one
-reset order, which `signoff/pending` lists, so the project's own checks do not all pass yet.
+**Status: signed off.** The whole run `signoff run signoff/bse.toml` gave SIGNOFF PASS on
+commit `5c3aca1` (run signoff-4 in `runs/signoff.rst`), in both modes at every corner, and the
+project's own checks all pass on the same layout. `signoff/pending` is empty.
 
-RTL freeze: the RTL is frozen at commit `33190d7`. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit and its run record.
+RTL freeze: the RTL was frozen at commit `33190d7`. A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit and its run record. There has been one
+since, commit `bd1eb0f`, for the failing orders of the four-state reset run (run reset-2 in
+`runs/runs.rst`).
 
 ## Targets and results
 
-Figures come from commit `120687d`, except where the run names run final-2 (commit `dbea19b`,
-same RTL and netlist, the grid before the ir-1 change). "signoff" is the whole run signoff-2,
-"flow" the flow's own report on the final layout (`runs/runs.rst`, run ir-1).
+Figures come from commit `5c3aca1` and its layout (run reset-2). "signoff" is the whole run
+signoff-4, "flow" the flow's own report on the final layout (`runs/runs.rst`, run reset-2).
 
 | target | limit | result | run |
 |---|---|---|---|
-| clk_core period at SS with OCV, setup | 709 ps, 25 ps uncertainty | WNS +23.3 ps in func (flow: +18.5 ps) | signoff |
-| hold at FF, func and shift | 8 ps uncertainty | WNS +6.0 ps (flow: +6.2 ps, SRAM inputs +8.3 ps) | signoff |
+| clk_core period at SS with OCV, setup | 709 ps, 25 ps uncertainty | WNS +14.2 ps in func (flow: +6.5 ps) | signoff |
+| hold at FF, func and shift | 8 ps uncertainty | WNS +7.4 ps (flow: +8.6 ps, SRAM inputs +10.4 ps) | signoff |
 | subband interval at U = 16 | 34816/LANES + 400 = 4,752 cycles | 4,372 cycles at 8 lanes | signoff, bench test=workload |
 | pick loop | 28 cycles | 27 cycles at U = 16 (assertion in the RTL) | signoff, bench |
-| clk_core insertion delay at SS | 380 ps (design target 340) | 355.7 ps max, 336.7 mean | flow, scripts/clock_skew.tcl |
-| clk_core skew, all sinks with SRAM clock pins | 60 ps | 33.8 ps (signoff: 30.4 ps) | flow, scripts/clock_skew.tcl |
+| clk_core insertion delay at SS | 380 ps (design target 340) | 345.9 ps max, 319.4 mean | flow, scripts/clock_skew.tcl |
+| clk_core skew, all sinks with SRAM clock pins | 60 ps | 46.9 ps (signoff: 42.0 ps) | flow, scripts/clock_skew.tcl |
 | clock gating levels | 2 | 2 on clk_core, 1 on pclk | flow, scripts/clock_skew.tcl |
-| static IR drop per rail | 3% | VDD 2.07%, VSS 2.10% at 125.7 mW | signoff |
+| static IR drop per rail | 3% | VDD 2.17%, VSS 2.25% at 126.4 mW | signoff |
 | line and branch coverage | 90% | 99.8%, 99.3% | signoff |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff |
 | DRC, router violations, overflow | 0 | 0, 0, 0 | signoff, flow |
-| SLVT share of cells | 35% | 9.1% | make metrics |
+| SLVT share of cells | 35% | 10.8% | make metrics |
 | flops behind clock gates | at least 90% | 99.2% | make metrics |
 | starting utilization | 63% | 62.9% | make metrics |
-| idle standard-cell power / full load | 15% | 12.0% (1.531 of 12.807 mW) | make power |
-| quarter load / full load | 40% | 34.1% (4.361 of 12.807 mW) | make power |
-| scan shift through all 8 chains | every chain | 2,295 shifts, pass | make scan-shift, final-2 |
-| four-state reset run | no unknown control output | both resets together: pass; presetn alone first: miss | make reset-x |
+| idle standard-cell power / full load | 15% | 10.7% (1.365 of 12.809 mW) | make power |
+| quarter load / full load | 40% | 33.1% (4.237 of 12.809 mW) | make power |
+| scan shift through all 8 chains | every chain | 2,298 shifts, pass | make scan-shift |
+| four-state reset run | no unknown control output | pass in all three orders, RTL and netlist | make reset-x |
 
 Power in the ratios is standard-cell power at TT from gate-level activity of the routed netlist
 with extracted parasitics, averaged over one 0.5 ms slot of 705,000 cycles. SRAM power (8.9 mW at
 full load) rests on the kit's abstract SRAM model and is an estimate, reported apart and not
-counted in the ratios. The sign-off power figure of 125.7 mW is the workload run alone at full
+counted in the ratios. The sign-off power figure of 126.4 mW is the workload run alone at full
 activity, with the SRAM powers of the specification added for the IR analysis.
 
 ## What is closed and what is open
@@ -58,16 +58,17 @@ Closed: specification, interface and review table (`doc/`), bit-exact reference 
 runs (`tb/`), constraints for `func` and `shift` (`constraints/`), synthesis, floorplan, power
 grid, scan insertion with eight chains, clock tree, routing, ECO stage and GDS (`flow/`,
 `scripts/`), hand-off views (`make views`), equivalence of the synthesized and routed netlists to
-the RTL, the whole sign-off run, the scan shift run, the power ratios and the design metrics.
+the RTL, the whole sign-off run, the scan shift run, the four-state reset run in three reset
+orders, the power ratios and the design metrics.
 
-Open:
+Open, with nothing listed in `signoff/pending`:
 
-- the four-state reset run on the synthesized netlist, in the order where `presetn` is pulsed
-  alone from an all-unknown start before clk_core has ever been reset: `est_tready` stays unknown
-  for 1.5 us past the later core reset. The specification requires both resets together at
-  power-up, and that order passes. The row stays in `signoff/pending`.
 - three mutants survive (an SRAM write enable, a fetch cursor bit and a lane gate's reset term).
   `doc/verification.rst` gives the reason that none of them changes a port.
+- the four-state reset run checks control outputs only. By reasoning, not by a run, the committed
+  configuration can stay unknown in four-state simulation when `presetn` ends before the first
+  core reset after power-up, and ERROR can hold bits that the core reported before its reset,
+  as the specification states. Two-state starts give reset values there.
 - the timing views of both SRAMs are typical only, so paths that touch them are estimates, and
   the kit has no LVS deck or antenna rules, so those checks are the command's reduced forms.
 
