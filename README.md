@@ -68,7 +68,8 @@ Open, with nothing listed in `signoff/pending`:
 - the four-state reset run checks control outputs only. By reasoning, not by a run, the committed
   configuration can stay unknown in four-state simulation when `presetn` ends before the first
   core reset after power-up, and ERROR can hold bits that the core reported before its reset,
-  as the specification states. Two-state starts give reset values there.
+  as the specification states. From a two-state start the committed configuration then holds
+  the reset values.
 - the timing views of both SRAMs are typical only, so paths that touch them are estimates, and
   the kit has no LVS deck or antenna rules, so those checks are the command's reduced forms.
 
