@@ -60,3 +60,8 @@ load_ff = 4.0
 figure = "subband_cycle_excess"
 value = "bench_subband_cycles - 34816 / bench_lanes"
 max = 400
+
+# outline frozen at RTL freeze: the 3:2 die of 250.1 x 168.5 um at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42150
