@@ -235,7 +235,7 @@ module bse_registers
       commit_pending <= 1'b1;
       config_request <= 1'b0;
       config_delivered <= 1'b0;
-      config_reload <= 1'b1;
+      config_reload <= 1'b0;
     end
     else if (core_hold_sync) begin
       config_request <= 1'b0;
@@ -273,10 +273,11 @@ module bse_registers
     end
   end
 
-  // The committed copy has no reset. After presetn it is loaded from the editable registers,
-  // which then hold their reset values, when the automatic transfer raises its request.
-  assign committed_load = !preset
-                       && !core_hold_sync
+  // The committed copy has no reset. It follows the editable registers while preset is applied,
+  // so it holds their reset values from the second cycle of the reset. Loaded only at the first
+  // transfer after the reset, it took an unknown reload flag from a core not yet reset.
+  assign committed_load = preset
+                       || !core_hold_sync
                        && commit_pending
                        && !config_request
                        && !config_delivered
@@ -480,7 +481,7 @@ module bse_registers
   // After a core reset the pclk side may still act on the last request for up to three pclk
   // cycles. New error and count requests, and the configuration copy, wait 127 clk_core cycles
   // (90 ns) so that the held vectors never change while pclk can still sample them, and so
-  // that a request is only taken once presetn, asserted with core_rst_n, has cleared it.
+  // that pclk has seen core_hold and dropped any request from before the reset.
   logic [HOLDOFF_WIDTH-1:0] holdoff;
 
   always_ff @(posedge clk) begin
