@@ -7,11 +7,13 @@ import sys
 
 from openroad import Design, Tech
 
-UTILIZATION = 0.63
-ASPECT = 1.5
+# outline frozen at the RTL freeze: the 3:2 core that the netlist of run reset-2 gave at 63%
+CORE_WIDTH = 245.808
+CORE_HEIGHT = 164.160
 CORE_MARGIN = 2.16
+UTILIZATION_MIN = 0.60
+UTILIZATION_MAX = 0.66
 SITE_WIDTH = 0.054
-ROW_HEIGHT = 0.27
 MACRO_STEP_Y = 0.048
 CHANNEL_WIDTH = 10.0
 CHANNEL_DENSITY = 40
@@ -101,13 +103,6 @@ def cell_areas(block):
         else:
             logic += area
     return logic, macro
-
-
-def core_size(logic, macro):
-    area = (logic + macro) / UTILIZATION
-    height = math.sqrt(area / ASPECT)
-    width = height * ASPECT
-    return snap_up(width, SITE_WIDTH * 8), snap_up(height, ROW_HEIGHT * 2)
 
 
 def micron(block, value):
@@ -262,7 +257,11 @@ def main():
     tech, design = load_design(options.netlist, options.lef, options.top)
     block = design.getBlock()
     logic, macro = cell_areas(block)
-    width, height = core_size(logic, macro)
+    width, height = CORE_WIDTH, CORE_HEIGHT
+    utilization = (logic + macro) / (width * height)
+    if not UTILIZATION_MIN <= utilization <= UTILIZATION_MAX:
+        sys.exit(f"floorplan: the netlist fills {100 * utilization:.1f}% of the frozen core, outside "
+                 f"{100 * UTILIZATION_MIN:.0f} to {100 * UTILIZATION_MAX:.0f}%")
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height)
     die = (width + 2 * CORE_MARGIN, height + 2 * CORE_MARGIN)
 
@@ -299,8 +298,8 @@ def main():
     summary = {
         "logic_area_um2": round(logic, 3),
         "macro_area_um2": round(macro, 3),
-        "utilization": UTILIZATION,
-        "aspect": ASPECT,
+        "utilization": round(utilization, 4),
+        "utilization_range": [UTILIZATION_MIN, UTILIZATION_MAX],
         "die": [0.0, 0.0, round(die[0], 3), round(die[1], 3)],
         "core": [round(value, 3) for value in core],
         "channel_width_um": CHANNEL_WIDTH,
@@ -314,7 +313,8 @@ def main():
     }
     with open(os.path.join(options.out, "floorplan.json"), "w") as output:
         json.dump(summary, output, indent=1)
-    print(f"floorplan: logic {logic:.1f} um2, macros {macro:.1f} um2, core {width:.3f} x {height:.3f} um")
+    print(f"floorplan: logic {logic:.1f} um2, macros {macro:.1f} um2, frozen core {width:.3f} x {height:.3f} um, "
+          f"utilization {100 * utilization:.1f}%")
 
 
 main()

@@ -8,7 +8,10 @@ import odb
 CORE_CHAINS = 7
 CHANNEL_WIDTH = 10.0
 ASPECT = 1.5
-UTILIZATION = 0.63
+FROZEN_DIE = (0.0, 0.0, 250.128, 168.480)
+FROZEN_CORE = (2.160, 2.160, 247.968, 166.320)
+UTILIZATION_MIN = 0.60
+UTILIZATION_MAX = 0.66
 PLACED_UTILIZATION_MAX = 0.72
 TOP_SIGNAL_LAYER = "M7"
 POWER_LAYERS = ("M8", "M9")
@@ -134,9 +137,14 @@ def check_outline(block, plan):
     height = core[3] - core[1]
     check(abs(width / height - ASPECT) < TOLERANCE * ASPECT,
           f"outline: core {width:.2f} x {height:.2f} um is not 3:2")
-    wanted = (plan["logic_area_um2"] + plan["macro_area_um2"]) / UTILIZATION
-    check(abs(width * height / wanted - 1) < 2 * TOLERANCE,
-          f"outline: core area {width * height:.0f} um2, not (logic + macro) / {UTILIZATION} = {wanted:.0f}")
+    check(all(abs(value - frozen) < 0.001 for value, frozen in zip(die, FROZEN_DIE)),
+          f"outline: die {die}, not the frozen {FROZEN_DIE}")
+    check(all(abs(value - frozen) < 0.001 for value, frozen in zip(core, FROZEN_CORE)),
+          f"outline: core {core}, not the frozen {FROZEN_CORE}")
+    share = (plan["logic_area_um2"] + plan["macro_area_um2"]) / (width * height)
+    check(UTILIZATION_MIN <= share <= UTILIZATION_MAX,
+          f"outline: starting utilization {100 * share:.1f}%, outside {100 * UTILIZATION_MIN:.0f} to "
+          f"{100 * UTILIZATION_MAX:.0f}%")
     notes.append(f"core {width:.2f} x {height:.2f} um, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
     return die, core
 

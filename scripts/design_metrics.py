@@ -6,8 +6,8 @@ import sys
 
 SLVT_LIMIT = 0.35
 GATED_MIN = 0.90
-UTILIZATION = 0.63
-UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_MIN = 0.60
+UTILIZATION_MAX = 0.66
 PHYSICAL = ("TAPCELL", "FILLER", "FILLCELL", "DECAP")
 
 
@@ -380,8 +380,8 @@ def main():
     parser.add_argument("--macro", action="append", default=["fakeram_256x128", "fakeram_256x64"])
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT)
     parser.add_argument("--gated-min", type=float, default=GATED_MIN)
-    parser.add_argument("--utilization", type=float, default=UTILIZATION)
-    parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE)
+    parser.add_argument("--utilization-min", type=float, default=UTILIZATION_MIN)
+    parser.add_argument("--utilization-max", type=float, default=UTILIZATION_MAX)
     parser.add_argument("--out")
     arguments = parser.parse_args()
 
@@ -430,10 +430,10 @@ def main():
             elif not master.startswith(PHYSICAL):
                 synth_logic += area
         share = (synth_logic + synth_macro) / core
-        verdict = "pass" if abs(share - arguments.utilization) <= arguments.utilization_tolerance else "FAIL"
-        lines.append("start_utilization %.4f ((synthesized cells %.0f + memories %.0f um2) / core %.2f x %.2f um) "
-                     "target %.2f +- %.2f %s" % (share, synth_logic, synth_macro, width, height,
-                                                  arguments.utilization, arguments.utilization_tolerance, verdict))
+        verdict = "pass" if arguments.utilization_min <= share <= arguments.utilization_max else "FAIL"
+        lines.append("start_utilization %.4f ((synthesized cells %.0f + memories %.0f um2) / frozen core %.2f x %.2f um) "
+                     "range %.2f to %.2f %s" % (share, synth_logic, synth_macro, width, height,
+                                                arguments.utilization_min, arguments.utilization_max, verdict))
         lines.append("  after the scan swap, at the floorplan: %.4f (cells %.0f + memories %.0f um2), no target"
                      % ((logic + macro) / core, logic, macro))
         if verdict != "pass":

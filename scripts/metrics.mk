@@ -127,5 +127,5 @@ metrics-fails: $(METRICS_NETLIST) $(METRICS_DEF) $(METRICS_START_DEF) $(METRICS_
 	! $(METRICS_CHECK) --netlist $(METRICS_NETLIST) --gated-min 0.999 > $(METRICS_DIR)/fails_gated.txt
 	grep -q '^gated_flop_share .* FAIL' $(METRICS_DIR)/fails_gated.txt
 	! $(METRICS_CHECK) --netlist $(METRICS_NETLIST) --start-def $(METRICS_START_DEF) \
-	  --synth-netlist $(METRICS_SYNTH_NETLIST) --utilization 0.55 > $(METRICS_DIR)/fails_utilization.txt
+	  --synth-netlist $(METRICS_SYNTH_NETLIST) --utilization-max 0.55 > $(METRICS_DIR)/fails_utilization.txt
 	grep -q '^start_utilization .* FAIL' $(METRICS_DIR)/fails_utilization.txt
