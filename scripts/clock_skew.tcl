@@ -54,6 +54,62 @@ proc gates_above { iterm } {
   return $depth
 }
 
+# sink classes; the port registers are those that meet a stream port
+proc sink_class { instance_name port_registers } {
+  if { [dict exists $port_registers $instance_name] } {
+    return "port registers"
+  }
+  foreach {pattern class} {
+    *u_macro   "memories"
+    u_fetch.*  "channel registers"
+    g_lane*    "lane registers"
+    u_ingest.* "ingest"
+    u_store.*  "store"
+    u_select.* "sinr and selection"
+    u_writer.* "writer"
+  } {
+    if { [string match $pattern $instance_name] } {
+      return $class
+    }
+  }
+  return "registers and resets"
+}
+
+set port_registers [dict create]
+foreach path [find_timing_paths -from [get_ports {est_* res_tready}] -group_path_count 10000 -endpoint_path_count 1] {
+  dict set port_registers [get_name [get_property [get_property $path endpoint] instance]] 1
+}
+foreach path [find_timing_paths -to [get_ports {est_tready res_t*}] -group_path_count 10000 -endpoint_path_count 1] {
+  dict set port_registers [get_name [get_property [get_property $path startpoint] instance]] 1
+}
+
+# clock cells by level below the port, with the arrival at their outputs
+proc tree_levels { net level levels_name } {
+  upvar $levels_name levels
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|HB|ICG|INV|CKINV)} $master] || ![regexp {^(CLK|A)$} [[$term getMTerm] getName]] } {
+      continue
+    }
+    set output ""
+    foreach other [$inst getITerms] {
+      if { [$other isOutputSignal] } {
+        set output $other
+      }
+    }
+    if { $output == "" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    lappend levels($level) [list [get_property $pin arrival_max_rise] $master]
+    tree_levels [$output getNet] [expr { $level + 1 }] levels
+  }
+}
+
 set block [ord::get_db_block]
 set report [open $::env(REPORT_FILE) w]
 set total_failures 0
@@ -66,8 +122,10 @@ foreach clock [get_clocks *] {
       lappend sinks $pin
     }
   }
+  set sink_names [lmap pin $sinks {get_full_name $pin}]
   foreach pin [lsort -unique [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]] {
-    if { [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] >= 0 } {
+    if { [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] >= 0
+         && [lsearch -exact $sink_names [get_full_name $pin]] < 0 } {
       lappend sinks $pin
     }
   }
@@ -77,6 +135,7 @@ foreach clock [get_clocks *] {
 
   # late and early arrivals at every register and memory clock pin
   set late_values {}
+  set class_values [dict create]
   set memory_lines {}
   set memory_names {}
   set deepest 0
@@ -86,6 +145,9 @@ foreach clock [get_clocks *] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     lappend late_values $late
+    if { $clock_name == "clk_core" } {
+      dict lappend class_values [sink_class [get_name [get_property $pin instance]] $port_registers] [list $late [get_full_name $pin]]
+    }
     if { $latest == "" || $late > [lindex $latest 1] } {
       set latest [list [get_full_name $pin] $late]
     }
@@ -131,6 +193,60 @@ foreach clock [get_clocks *] {
   puts $report [format "  earliest %-55s %6.1f" {*}$earliest]
   foreach line $memory_lines {
     puts $report $line
+  }
+
+  # late arrival by sink class
+  dict for {class entries} $class_values {
+    set entries [lsort -real -index 0 $entries]
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr { $sum + [lindex $entry 0] }]
+    }
+    puts $report [format "  class %-20s sinks %5d  min %6.1f  mean %6.1f  max %6.1f  latest %s" $class [llength $entries] \
+      [lindex $entries 0 0] [expr { $sum / [llength $entries] }] [lindex $entries end 0] [lindex $entries end 1]]
+  }
+
+  # clock cells by level, and the cells above the latest sink
+  array unset levels
+  set port_net [[$block findBTerm [get_name [get_property $clock sources]]] getNet]
+  tree_levels $port_net 1 levels
+  foreach level [lsort -integer [array names levels]] {
+    set arrivals {}
+    set masters [dict create]
+    foreach entry $levels($level) {
+      lappend arrivals [lindex $entry 0]
+      dict incr masters [lindex $entry 1]
+    }
+    set arrivals [lsort -real $arrivals]
+    set kinds {}
+    dict for {master count} $masters {
+      lappend kinds "$count [regsub {_ASAP7.*} $master {}]"
+    }
+    puts $report [format "  level %d  cells %5d  output min %6.1f  max %6.1f  %s" $level [llength $arrivals] \
+      [lindex $arrivals 0] [lindex $arrivals end] [join [lsort $kinds] ", "]]
+  }
+  set term [$block findITerm [lindex $latest 0]]
+  while { $term != "NULL" && [$term getNet] != "NULL" } {
+    set driver ""
+    foreach other [[$term getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    puts $report [format "  above latest  %-40s %-22s output %6.1f  at %.1f %.1f" [$inst getName] $master \
+      [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise] \
+      [expr { double($x) / [$block getDbUnitsPerMicron] }] [expr { double($y) / [$block getDbUnitsPerMicron] }]]
+    if { [string match ICG* $master] } {
+      set term [$inst findITerm CLK]
+    } else {
+      set term [$inst findITerm A]
+    }
   }
 }
 close $report
