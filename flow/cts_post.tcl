@@ -25,15 +25,26 @@ proc clock_leaf_nets { net } {
   return $leaves
 }
 
+proc net_driver_inst { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
 proc term_center { term } {
   set box [$term getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# memory clock pins: each gets its own buffer on the branch that feeds the leaf buffer of its nearest channel registers,
-# so that it is clocked with those registers; a memory clock pin loads 25 fF, some forty register clock pins, so that buffer
-# is the strongest of the tree
-set memory_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# memory clock pins: each gets its own BUFx8, hung one level above the leaf buffer of its nearest channel registers.
+# Hung beside the leaf buffer, the memories were the tree's latest sinks, up to 12 ps after the latest register. One
+# level up, a BUFx16f made them the earliest sinks, 15 ps ahead of any register, and spent the skew limit; the BUFx8
+# takes them 12 ps later, still ahead of their channel registers, which the memory inputs' hold needs and their setup
+# can spare.
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set memory_index 0
 foreach memory_name [lsort [dict keys $::memory_clock_nets]] {
   set memory [$block findInst $memory_name]
@@ -68,6 +79,10 @@ foreach memory_name [lsort [dict keys $::memory_clock_nets]] {
   }
   if { $driver != "" && [regexp {^BUF} [[$driver getMaster] getName]] } {
     set branch [[$driver findITerm A] getNet]
+    set upper [net_driver_inst $branch]
+    if { $upper != "" && [regexp {^BUF} [[$upper getMaster] getName]] } {
+      set branch [[$upper findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $memory_buffer "clock_memory_buffer_$memory_index"]
     set memory_net [odb::dbNet_create $block "clock_memory_net_$memory_index"]
     $memory_net setSigType CLOCK
@@ -83,6 +98,9 @@ foreach memory_name [lsort [dict keys $::memory_clock_nets]] {
   }
   incr memory_index
 }
+
+# scan chains in clock-leaf order
+source $::env(BSE_ROOT)/scripts/scan_order.tcl
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -44,7 +44,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # database to DEF, in the place-and-route tool that wrote it
 FLOW_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit flow/write_def.tcl
 
-.PHONY: cts cts-report grt route eco final gds layout final-picture views
+.PHONY: cts cts-report grt route eco final gds layout final-picture views clock-check clock-check-fails
 .PHONY: floorplan floorplan-check power-sources place place-check place-check-fails place-timing place-congestion layout-picture clean-layout
 
 floorplan: $(FLOW_FLOORPLAN)/bse.def
@@ -63,8 +63,9 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_FLOORPLAN)/floor
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth
 
-# each stage is run whole, since its hooks are no dependencies of the flow's own rules
-FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/dont_use.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
+# each stage is run whole, since its hooks are no dependencies of the flow's own rules; every stage reads the
+# whole configuration, the clock and route settings included
+FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/clock.mk flow/route.mk flow/dont_use.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
   flow/layer_rc.tcl scripts/scan_swap.tcl
 
 $(FLOW_FLOORPLAN)/bse.def: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_INPUTS)
@@ -123,7 +124,7 @@ clean-layout:
 # clock tree, from the placed database; the hooks hang the memories on the tree and repair timing at both corners
 cts: $(FLOW_CTS)/bse.def
 
-FLOW_CTS_INPUTS = flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl
+FLOW_CTS_INPUTS = flow/clock.mk flow/cts_pre.tcl flow/cts_post.tcl scripts/scan_order.tcl
 
 $(FLOW_CTS)/bse.def: $(FLOW_PLACE)/bse.def $(FLOW_CTS_INPUTS)
 	$(FLOW_MAKE) clean_cts
@@ -133,6 +134,7 @@ $(FLOW_CTS)/bse.def: $(FLOW_PLACE)/bse.def $(FLOW_CTS_INPUTS)
 	mkdir -p $(FLOW_CTS)
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_CTS)/bse.odb
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CTS)/bse.sdc
+	cp $(FLOW_REPORTS)/scan_chains_cts.txt $(FLOW_CTS)/scan_chains.txt
 	$(call FLOW_WRITE_DEF,$(FLOW_CTS)/bse.odb,$@)
 	$(MAKE) --no-print-directory cts-report
 
@@ -181,7 +183,7 @@ $(FLOW_ROUTE)/bse.def: $(FLOW_GRT)/bse.def
 
 # repair on the extracted routes, as rounds of incremental routing; it reports even where nothing is left to repair
 FLOW_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-FLOW_ECO_SETTINGS = ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_ROUNDS=2
+FLOW_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_ROUNDS=2
 
 eco: $(FLOW_ECO)/bse.def
 
@@ -214,6 +216,18 @@ $(FLOW_FINAL)/bse.gds: $(FLOW_ECO)/bse.def flow/route.mk
 	cp $(FLOW_RESULTS)/6_final.gds $@
 	-$(call FLOW_STAGE_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,1,$(FLOW_FINAL)/timing.txt)
 	-$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree.txt,1) > /dev/null
+	-CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
+
+# the clock limits on the final layout at SS, and the same report at FF
+clock-check: $(FLOW_FINAL)/bse.gds
+	$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree.txt,1) > /dev/null
+	CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
+	grep -E '^corner|class' $(FLOW_FINAL)/clock_tree.txt
+
+# the check must fail once the insertion limit sits below the tree
+clock-check-fails: $(FLOW_FINAL)/bse.gds
+	! $(subst INSERTION_LIMIT=380,INSERTION_LIMIT=200,$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree_bad.txt,1)) > /dev/null
+	grep -q 'clk_core.* FAIL' $(FLOW_FINAL)/clock_tree_bad.txt
 
 # every stage from the netlist to the GDS, and its picture
 layout: $(FLOW_FINAL)/bse.gds

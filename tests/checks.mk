@@ -6,8 +6,8 @@ CHECK_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(o
 RESET_X_DIR = build/reset_x
 RESET_X_ORDERS = together core_first apb_first
 SCAN_SHIFT_DIR = build/scan_shift
-SCAN_CHAINS ?= $(FLOW_PLACE)/scan_chains.txt
-SCAN_ODB ?= $(FLOW_PLACE)/bse.odb
+SCAN_CHAINS ?= $(FLOW_CTS)/scan_chains.txt
+SCAN_ODB ?= $(FLOW_FINAL)/bse.odb
 
 # four-state reset runs from an unknown start, on the RTL and on the synthesized netlist
 reset-x: reset-x-rtl reset-x-netlist
