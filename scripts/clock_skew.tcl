@@ -1,12 +1,16 @@
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# slow corner alone, as sign-off times it
+# one corner alone, as sign-off times it; the limits apply at SS
+set corner SS
+if { [info exists ::env(CLOCK_CORNER)] } {
+  set corner $::env(CLOCK_CORNER)
+}
 foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
@@ -180,14 +184,14 @@ foreach clock [get_clocks *] {
 
   # limits apply to the core clock, in ps
   set status ""
-  if { $clock_name == "clk_core" } {
+  if { $clock_name == "clk_core" && $corner == "SS" } {
     set status "pass"
     if { $maximum > $::env(INSERTION_LIMIT) || $skew > $::env(SKEW_LIMIT) || $deepest > $::env(GATE_LEVEL_LIMIT) } {
       set status "FAIL"
       incr total_failures
     }
   }
-  puts $report [format "clock %s sinks %d insertion_max %.1f insertion_mean %.1f insertion_min %.1f skew %.1f gate_levels %d %s" \
+  puts $report [format "corner $corner clock %s sinks %d insertion_max %.1f insertion_mean %.1f insertion_min %.1f skew %.1f gate_levels %d %s" \
     $clock_name $count $maximum $mean $minimum $skew $deepest $status]
   puts $report [format "  latest   %-55s %6.1f" {*}$latest]
   puts $report [format "  earliest %-55s %6.1f" {*}$earliest]
