@@ -5,6 +5,9 @@ KIT_MEMORIES = $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 CHECK_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_X_DIR = build/reset_x
 RESET_X_ORDERS = together core_first apb_first
+RESET_X_SOURCES = tests/reset_x/reset_x_tb.sv tests/reset_x/flags.txt tests/reset_x/flag_probes.py
+RESET_X_PROBES = $(PYTHON) tests/reset_x/flag_probes.py --flags tests/reset_x/flags.txt --package rtl/bse_pkg.sv
+RESET_X_GATE = tests/reset_x/ICGx2_ASAP7_75t_L.v
 SCAN_SHIFT_DIR = build/scan_shift
 SCAN_CHAINS ?= $(FLOW_PLACE)/scan_chains.txt
 SCAN_ODB ?= $(FLOW_PLACE)/bse.odb
@@ -12,27 +15,30 @@ SCAN_ODB ?= $(FLOW_PLACE)/bse.odb
 # four-state reset runs from an unknown start, on the RTL and on the synthesized netlist
 reset-x: reset-x-rtl reset-x-netlist
 
-reset-x-rtl: $(CHECK_RTL_FILES) tests/reset_x/reset_x_tb.sv
-	mkdir -p $(RESET_X_DIR)
-	printf '%s\n' $(CHECK_RTL_FILES) tb/cells/ICGx2_ASAP7_75t_L.v $(KIT_MEMORIES) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
+reset-x-rtl: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
+	mkdir -p $(RESET_X_DIR)/rtl
+	$(RESET_X_PROBES) --out $(RESET_X_DIR)/rtl/reset_x_flags.svh
+	printf '%s\n' $(CHECK_RTL_FILES) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/rtl tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
 	set -e; for order in $(RESET_X_ORDERS); do \
 	  $(SIM) -f $(RESET_X_DIR)/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/rtl_$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; exit 1; }; \
 	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/rtl_$$order.log; grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; done
 
-reset-x-netlist: $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv tests/scan_shift/cell_library.py
+reset-x-netlist: $(SYNTH_NETLIST) $(RESET_X_SOURCES) tests/scan_shift/cell_library.py
 	mkdir -p $(RESET_X_DIR)/netlist
 	$(PYTHON) tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/cells.v
-	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
+	$(RESET_X_PROBES) --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/reset_x_flags.svh
+	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(SYNTH_NETLIST) +incdir+$(RESET_X_DIR)/netlist tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
 	set -e; for order in $(RESET_X_ORDERS); do \
 	  $(SIM) -f $(RESET_X_DIR)/netlist/netlist.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/netlist/$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; exit 1; }; \
 	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/netlist/$$order.log; grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; done
 
 # a reset synchroniser that never applies its reset must fail the check
-reset-x-fails: tests/reset_x/reset_x_tb.sv
+reset-x-fails: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
 	mkdir -p $(RESET_X_DIR)/broken
 	grep -q 'assign rst_out = test_mode ? ~rst_n_in : hold_q;' rtl/bse_reset_sync.sv
 	sed 's/assign rst_out = test_mode ? ~rst_n_in : hold_q;/assign rst_out = 1'"'"'b0;/' rtl/bse_reset_sync.sv > $(RESET_X_DIR)/broken/bse_reset_sync.sv
-	printf '%s\n' $(subst rtl/bse_reset_sync.sv,$(RESET_X_DIR)/broken/bse_reset_sync.sv,$(CHECK_RTL_FILES)) tb/cells/ICGx2_ASAP7_75t_L.v $(KIT_MEMORIES) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/broken/rtl.f
+	$(RESET_X_PROBES) --out $(RESET_X_DIR)/broken/reset_x_flags.svh
+	printf '%s\n' $(subst rtl/bse_reset_sync.sv,$(RESET_X_DIR)/broken/bse_reset_sync.sv,$(CHECK_RTL_FILES)) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/broken tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/broken/rtl.f
 	if $(SIM) -f $(RESET_X_DIR)/broken/rtl.f --top reset_x_tb --seed 1 +order=together > $(RESET_X_DIR)/broken/together.log 2>&1; then \
 	  echo "reset check passed a design without reset"; exit 1; fi
 	grep -q 'RESET-X MISS' $(RESET_X_DIR)/broken/together.log

@@ -137,6 +137,23 @@ module reset_x_tb;
     end
   endtask
 
+  // unit flags and clock gate enables, written for the RTL or the netlist by flag_probes.py
+  `include "reset_x_flags.svh"
+
+  // Flags are checked from 3 pclk and 2 clk_core cycles after both resets have ended. Until pclk
+  // sees core_hold, its side of a handshake still holds the state from before a core reset, and
+  // the clk_core synchronizers pass that on within the 127-cycle wait that the specification
+  // gives for it.
+  localparam int FLAG_SETTLE_PS = 3 * APB_PERIOD_PS + 2 * CORE_PERIOD_PS;
+
+  time flags_from = 0;
+
+  always @(core_reset_done or apb_reset_done) begin
+    if (core_reset_done && apb_reset_done && flags_from == 0) begin
+      flags_from = $time + FLAG_SETTLE_PS;
+    end
+  end
+
   task automatic first_cycle(input string name, input logic value, input string reset_name);
     if ($isunknown(value)) begin
       miss($sformatf("%s unknown in the first cycle after %s rose", name, reset_name));
@@ -158,6 +175,9 @@ module reset_x_tb;
       watch("est_tready", est_tready);
       watch("res_tvalid", res_tvalid);
       watch("res_tlast", res_tlast);
+      if (flags_from != 0 && $time >= flags_from && ($isunknown(core_flags) || unknown_since.size() != 0)) begin
+        for (int i = 0; i < CORE_FLAGS; i++) watch(core_flag_names[i], core_flags[i]);
+      end
     end
     if (est_tready === 1'b1 && !est_ready_seen) begin
       est_ready_seen <= 1'b1;
@@ -178,6 +198,9 @@ module reset_x_tb;
       watch("apb_pready", apb_pready);
       watch("apb_pslverr", apb_pslverr);
       watch("irq", irq);
+      if (flags_from != 0 && $time >= flags_from && ($isunknown(apb_flags) || unknown_since.size() != 0)) begin
+        for (int i = 0; i < APB_FLAGS; i++) watch(apb_flag_names[i], apb_flags[i]);
+      end
     end
   end
 
@@ -313,7 +336,8 @@ module reset_x_tb;
       miss($sformatf("%s still unknown at the end, since %0t ps", name, unknown_since[name]));
     end
     if (failures == 0) begin
-      $display("RESET-X PASS %s at %0t ps, %0d clk_core and %0d pclk cycles checked", order, $time, core_samples, apb_samples);
+      $display("RESET-X PASS %s at %0t ps, %0d clk_core and %0d pclk cycles checked with %0d and %0d flags",
+               order, $time, core_samples, apb_samples, CORE_FLAGS, APB_FLAGS);
     end
     else begin
       $fatal(1, "RESET-X FAIL %s: %0d misses", order, failures);
