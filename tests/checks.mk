@@ -1,4 +1,4 @@
-.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fails scan-shift scan-shift-fails
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fails reset-x-r3-fails scan-shift scan-shift-fails
 
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 KIT_MEMORIES = $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
@@ -42,6 +42,22 @@ reset-x-fails: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
 	if $(SIM) -f $(RESET_X_DIR)/broken/rtl.f --top reset_x_tb --seed 1 +order=together > $(RESET_X_DIR)/broken/together.log 2>&1; then \
 	  echo "reset check passed a design without reset"; exit 1; fi
 	grep -q 'RESET-X MISS' $(RESET_X_DIR)/broken/together.log
+
+# a lane clock gate that the reset leaves closed must fail the check in every order
+RESET_X_R3_GATE = .en      (gate_en_q | lane_load | rst),
+
+reset-x-r3-fails: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
+	mkdir -p $(RESET_X_DIR)/r3
+	grep -qF '$(RESET_X_R3_GATE)' rtl/bse_lane.sv
+	sed 's/(gate_en_q | lane_load | rst),/(gate_en_q | lane_load),/' rtl/bse_lane.sv > $(RESET_X_DIR)/r3/bse_lane.sv
+	! grep -qF '$(RESET_X_R3_GATE)' $(RESET_X_DIR)/r3/bse_lane.sv
+	$(RESET_X_PROBES) --out $(RESET_X_DIR)/r3/reset_x_flags.svh
+	printf '%s\n' $(subst rtl/bse_lane.sv,$(RESET_X_DIR)/r3/bse_lane.sv,$(CHECK_RTL_FILES)) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/r3 tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/r3/rtl.f
+	set -e; for order in $(RESET_X_ORDERS); do \
+	  if $(SIM) -f $(RESET_X_DIR)/r3/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/r3/$$order.log 2>&1; then \
+	    echo "reset check passed a lane gate that the reset leaves closed ($$order)"; exit 1; fi; \
+	  grep -q 'RESET-X MISS g_lane' $(RESET_X_DIR)/r3/$$order.log; \
+	  echo "$$order: $$(grep -c 'RESET-X MISS' $(RESET_X_DIR)/r3/$$order.log) misses, first: $$(grep -m 1 -o 'RESET-X MISS.*' $(RESET_X_DIR)/r3/$$order.log)"; done
 
 # shift through every chain of the stitched netlist
 $(SCAN_SHIFT_DIR)/bse.v: $(SCAN_ODB)
