@@ -43,8 +43,10 @@ finding. The model's self-test also covers R1 and R5 on the model alone.
      - high
      - The synchronized reset forces every gate open. Reset synchronizers and gate-enable
        registers are never gated, and each reset's minimum length counts the gate latency.
-     - four-state simulation from an unknown start at the minimum reset lengths, gate-level
-       simulation from random starts, test=resets
+     - four-state simulation from an unknown start at the minimum reset lengths, with every
+       gate enable and unit flag checked (make reset-x), the same run on a lane gate without its
+       reset term, which must miss (make reset-x-r3-fails), gate-level simulation from random
+       starts, test=resets
    * - R4
      - A one-cycle error event from an early ``est_tlast`` was caught in pclk by a two-flop
        synchronizer only about 7% of the time. Held in clk_core instead, it could not be

@@ -201,7 +201,10 @@ Three mutants survive, and none of them changes a port:
 * A lane clock gate without the reset term in its enable stays closed during a reset only when
   the lane is already idle, and the lane's one live flag is reloaded by the next pass start
   before any sample arrives. The difference shows only from arbitrary power-up flop contents,
-  which the testbench cannot set through the ports.
+  which the testbench cannot set through the ports. The four-state reset run shows it: on this
+  mutant ``make reset-x-r3-fails`` (commit b1e5068) finds the lane gate enables and flags
+  unknown after the resets in all three orders. The mutant check of the sign-off command has not
+  been rerun with the four-state reset run, so the counts above are those of the eleven runs.
 
 A comparison of the ports in every cycle between the RTL and each of these mutated netlists,
 over the eleven runs from five random start states, showed no difference. The same comparison
@@ -228,10 +231,98 @@ be known in the first cycle after their own reset rises, and ``est_tready`` and 
 must be 0 then. From the end of a domain's own reset, once the other domain's reset has also
 ended, its control outputs must stay known in every cycle. A status read starts in the first
 pclk cycle after each ``presetn`` and must complete with known data, and ``est_tready`` must rise
-within 1.5 us of each reset. ``make reset-x-fails`` runs the same check on a copy of the RTL
-whose reset synchronizer never applies its reset, and passes only when that run reports a miss.
+within 1.5 us of each reset.
 
-On the frozen RTL the netlist run missed in core_first (``est_tready`` unknown from 276 to
-308 ns) and in apb_first (from 394 to 1,878 ns), because the clk_core and pclk sides of the
+The run also checks the control state inside the units. From 3 pclk and 2 clk_core cycles after
+both resets have ended, every signal listed in ``tests/reset_x/flags.txt`` must be known at each
+falling edge of its own clock. The delay covers the pclk cycles in which the pclk side still acts
+on a handshake from before a core reset, until it sees ``core_hold``. The list holds the enable of
+every ``bse_clock_gate`` instance (13 in clk_core, 2 in pclk) and these flags:
+
+=========  ===========================================================================================
+unit       flags
+=========  ===========================================================================================
+resets     ``hold_q`` of both reset synchronizers
+ingest     ``gate_en_q``, ``ready_q``, ``port_valid_q``, ``skid_valid_q``, ``in_frame_q``,
+           ``write_bank_q``, ``est_wr_valid``, ``est_bank_full``, ``err_event``, ``ingest_busy``
+fetch      ``gate_en_q`` (which is ``fetch_busy``), ``running_q``, ``take_bank_q``, ``corr_bank_q``,
+           ``tail_q``, ``acc_start``, ``est_bank_release``, ``step_q``, ``staged_full_q``,
+           ``staged_final_q``, ``fill_stop_q``, ``lane_live``, ``addr_valid_q``, ``read_valid_q``,
+           ``bc_valid``, ``lane_load``, ``macro_ce_q``, ``macro_we_q``
+lanes      ``gate_en_q``, ``live_q``, ``valid0``, ``valid1``, ``valid2``, ``dump_valid``,
+           ``power_valid`` and ``power_fresh_q`` of each of the eight lanes
+store      ``gate_en_q``, ``writing_q``, ``full_q``, ``core_busy``, ``lane_final``, ``dumping_q``,
+           ``final_pending_q``, ``round_valid_q``, ``shifted_valid_q``, ``clamp_valid_q``,
+           ``corr_wr_q``, ``power_pend_q``, ``power_wr_q``
+select     ``state``, ``bank``, ``corr_bank_release``, ``read_signal``, ``read_power``, ``read_row``,
+           ``read_last``, ``best_valid``, ``res_push``
+SINR       the signal, power and row flags of the issued, capture, operand, partial and product
+           stages, ``square_valid``, ``aligned_valid``, ``noise_done``, ``scaled_valid``,
+           ``denominator_valid``, ``delayed_valid``, ``quotient_valid``, ``metric_valid``, and
+           ``normal_valid``, ``lookup_valid`` and ``out_valid`` of the reciprocal
+writer     ``active``, ``count``, ``valid_q``, ``subband_done``, ``res_pending``
+registers  in pclk ``commit_pending``, ``config_request``, ``config_delivered``, ``config_reload``,
+           ``error_acknowledge``, ``count_acknowledge``, ``irq_enable`` and the outputs of the five
+           synchronizers into pclk; in clk_core ``config_acknowledge``, ``cfg_staged_valid``,
+           ``error_pending``, ``error_request``, ``count_request``, ``core_hold``, ``holdoff`` and
+           the outputs of the four synchronizers into clk_core
+=========  ===========================================================================================
+
+The ERROR bits are not listed, because the specification lets them hold events that a core not
+yet reset reported. The RTL run probes 227 clk_core and 18 pclk signals by hierarchical
+reference. ``tests/reset_x/flag_probes.py`` writes the probes, and for the netlist it finds each
+flag by name at the output of the flip-flop that keeps the RTL name, and each gate enable at the
+enable pin of the gate cell inside the ``bse_clock_gate`` instance. It adds the enable of every
+clock gate that synthesis inferred (2,155, all in clk_core), so the netlist run probes 2,380
+clk_core and 18 pclk signals. ``ingest_busy`` and ``res_pending`` are combinational and have no
+counterpart in the netlist, where the flip-flops that drive them are checked. A listed flag that
+the netlist lacks, a line of the list that cannot be read, or a path that the RTL lacks stops the
+run with an error. Each stretch in which a signal is unknown gives one ``RESET-X MISS`` line with
+its path, the time and the order, and a signal still unknown at the end gives one more. The
+``RESET-X PASS`` line gives the number of probed signals.
+
+The RTL run uses its own model of the clock gate cell (``tests/reset_x/ICGx2_ASAP7_75t_L.v``),
+which keeps the gate closed while its latched enable is unknown. With the testbench's model, a
+gated clock that rises from 0 to X counts as an edge in the RTL, so the reset is applied behind a
+gate that the reset never opened, and finding R3 cannot show.
+
+Two negative cases run the check on a modified copy of the RTL and pass only when it misses.
+``make reset-x-fails`` uses a reset synchronizer that never applies its reset, in the order
+together. ``make reset-x-r3-fails`` removes ``rst`` from the lane clock gate's enable in
+``rtl/bse_lane.sv`` and runs all three orders, each of which must miss on a lane signal.
+
+=============  ===========  ===========  =================================
+order          RTL          netlist      lane gate without ``rst`` (RTL)
+=============  ===========  ===========  =================================
+together       pass         pass         miss, 184 lines on 74 signals
+core_first     pass         pass         miss, 166 lines on 74 signals
+apb_first      pass         miss         miss, 148 lines on 74 signals
+=============  ===========  ===========  =================================
+
+These results come from ``make reset-x-rtl``, ``make reset-x-netlist`` and
+``make reset-x-r3-fails`` on commit b1e5068, with the synthesized netlist of the present RTL
+(72,931 cells, as in run reset-2). The RTL runs take under a second for the three orders, and the
+netlist runs about 5 seconds.
+
+With the mutant, the eight lane gates stay closed through each reset. Their enables,
+``gate_en_q``, ``live_q``, ``valid0`` to ``valid2``, ``dump_valid``, ``power_valid`` and
+``power_fresh_q`` are unknown, and so are the store unit's gate enable and ``gate_en_q``, which
+follow ``dump_valid`` and ``power_valid``. All 74 are still unknown at the end of every order. A
+later reset makes the gate enables known only while it is applied, which gives the further miss
+lines. No port output is unknown, which is why the testbench runs pass this mutant. With the
+testbench's clock gate model the mutant passes all three orders.
+
+On the netlist in apb_first, ``config_reload`` is unknown from 340 to 420 ns, and the enable of
+the committed copy's gate in the pclk cycle at 410 ns. ``presetn`` ends at 66 ns and
+``core_rst_n`` at 301 ns. In between, the pclk side runs the configuration handshake against the
+unknown ``core_hold`` and acknowledge of a core not yet reset, as the specification allows. The
+core reset ends that handshake through ``core_hold``, but ``config_reload`` is set only by
+``presetn`` and by COMMIT, so it keeps its unknown value until the next request clears it. In
+two-state operation either value leaves the committed copy at its reset values, because
+``config_reload`` is cleared only in the cycle that loads the copy. The RTL run keeps the flag
+known, since an ``if`` whose condition is unknown takes its ``else`` branch in the RTL.
+
+On the frozen RTL the netlist run missed at the ports in core_first (``est_tready`` unknown from
+276 to 308 ns) and in apb_first (from 394 to 1,878 ns), because the clk_core and pclk sides of the
 handshakes took unknown values from a domain not yet reset. Since each reset also ends the other
-domain's side of the handshakes, all three orders pass on the RTL and on the netlist.
+domain's side of the handshakes, no port output is unknown in any order on the RTL or the netlist.
