@@ -1,10 +1,13 @@
-.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fails scan-shift scan-shift-fails
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fails reset-x-r3-fails scan-shift scan-shift-fails
 
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 KIT_MEMORIES = $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 CHECK_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_X_DIR = build/reset_x
 RESET_X_ORDERS = together core_first apb_first
+RESET_X_SOURCES = tests/reset_x/reset_x_tb.sv tests/reset_x/flags.txt tests/reset_x/flag_probes.py
+RESET_X_PROBES = $(PYTHON) tests/reset_x/flag_probes.py --flags tests/reset_x/flags.txt --package rtl/bse_pkg.sv
+RESET_X_GATE = tests/reset_x/ICGx2_ASAP7_75t_L.v
 SCAN_SHIFT_DIR = build/scan_shift
 SCAN_CHAINS ?= $(FLOW_CTS)/scan_chains.txt
 SCAN_ODB ?= $(FLOW_FINAL)/bse.odb
@@ -12,30 +15,49 @@ SCAN_ODB ?= $(FLOW_FINAL)/bse.odb
 # four-state reset runs from an unknown start, on the RTL and on the synthesized netlist
 reset-x: reset-x-rtl reset-x-netlist
 
-reset-x-rtl: $(CHECK_RTL_FILES) tests/reset_x/reset_x_tb.sv
-	mkdir -p $(RESET_X_DIR)
-	printf '%s\n' $(CHECK_RTL_FILES) tb/cells/ICGx2_ASAP7_75t_L.v $(KIT_MEMORIES) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
+reset-x-rtl: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
+	mkdir -p $(RESET_X_DIR)/rtl
+	$(RESET_X_PROBES) --out $(RESET_X_DIR)/rtl/reset_x_flags.svh
+	printf '%s\n' $(CHECK_RTL_FILES) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/rtl tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
 	set -e; for order in $(RESET_X_ORDERS); do \
 	  $(SIM) -f $(RESET_X_DIR)/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/rtl_$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; exit 1; }; \
 	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/rtl_$$order.log; grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; done
 
-reset-x-netlist: $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv tests/scan_shift/cell_library.py
+reset-x-netlist: $(SYNTH_NETLIST) $(RESET_X_SOURCES) tests/scan_shift/cell_library.py
 	mkdir -p $(RESET_X_DIR)/netlist
 	$(PYTHON) tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/cells.v
-	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(SYNTH_NETLIST) tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
+	$(RESET_X_PROBES) --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/reset_x_flags.svh
+	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(SYNTH_NETLIST) +incdir+$(RESET_X_DIR)/netlist tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
 	set -e; for order in $(RESET_X_ORDERS); do \
 	  $(SIM) -f $(RESET_X_DIR)/netlist/netlist.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/netlist/$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; exit 1; }; \
 	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/netlist/$$order.log; grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; done
 
 # a reset synchroniser that never applies its reset must fail the check
-reset-x-fails: tests/reset_x/reset_x_tb.sv
+reset-x-fails: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
 	mkdir -p $(RESET_X_DIR)/broken
 	grep -q 'assign rst_out = test_mode ? ~rst_n_in : hold_q;' rtl/bse_reset_sync.sv
 	sed 's/assign rst_out = test_mode ? ~rst_n_in : hold_q;/assign rst_out = 1'"'"'b0;/' rtl/bse_reset_sync.sv > $(RESET_X_DIR)/broken/bse_reset_sync.sv
-	printf '%s\n' $(subst rtl/bse_reset_sync.sv,$(RESET_X_DIR)/broken/bse_reset_sync.sv,$(CHECK_RTL_FILES)) tb/cells/ICGx2_ASAP7_75t_L.v $(KIT_MEMORIES) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/broken/rtl.f
+	$(RESET_X_PROBES) --out $(RESET_X_DIR)/broken/reset_x_flags.svh
+	printf '%s\n' $(subst rtl/bse_reset_sync.sv,$(RESET_X_DIR)/broken/bse_reset_sync.sv,$(CHECK_RTL_FILES)) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/broken tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/broken/rtl.f
 	if $(SIM) -f $(RESET_X_DIR)/broken/rtl.f --top reset_x_tb --seed 1 +order=together > $(RESET_X_DIR)/broken/together.log 2>&1; then \
 	  echo "reset check passed a design without reset"; exit 1; fi
 	grep -q 'RESET-X MISS' $(RESET_X_DIR)/broken/together.log
+
+# a lane clock gate that the reset leaves closed must fail the check in every order
+RESET_X_R3_GATE = .en      (gate_en_q | lane_load | rst),
+
+reset-x-r3-fails: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
+	mkdir -p $(RESET_X_DIR)/r3
+	grep -qF '$(RESET_X_R3_GATE)' rtl/bse_lane.sv
+	sed 's/(gate_en_q | lane_load | rst),/(gate_en_q | lane_load),/' rtl/bse_lane.sv > $(RESET_X_DIR)/r3/bse_lane.sv
+	! grep -qF '$(RESET_X_R3_GATE)' $(RESET_X_DIR)/r3/bse_lane.sv
+	$(RESET_X_PROBES) --out $(RESET_X_DIR)/r3/reset_x_flags.svh
+	printf '%s\n' $(subst rtl/bse_lane.sv,$(RESET_X_DIR)/r3/bse_lane.sv,$(CHECK_RTL_FILES)) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/r3 tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/r3/rtl.f
+	set -e; for order in $(RESET_X_ORDERS); do \
+	  if $(SIM) -f $(RESET_X_DIR)/r3/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/r3/$$order.log 2>&1; then \
+	    echo "reset check passed a lane gate that the reset leaves closed ($$order)"; exit 1; fi; \
+	  grep -q 'RESET-X MISS g_lane' $(RESET_X_DIR)/r3/$$order.log; \
+	  echo "$$order: $$(grep -c 'RESET-X MISS' $(RESET_X_DIR)/r3/$$order.log) misses, first: $$(grep -m 1 -o 'RESET-X MISS.*' $(RESET_X_DIR)/r3/$$order.log)"; done
 
 # shift through every chain of the stitched netlist
 $(SCAN_SHIFT_DIR)/bse.v: $(SCAN_ODB)
