@@ -439,7 +439,8 @@ levels of gating below the root.
   selection, and the writer. Each is closed when its unit is idle.
 * Fine gates are inferred by synthesis on register groups with enables.
 * In pclk, the editable configuration registers have a gate that opens for a configuration
-  write or the reset, and the committed copy a gate that opens only in the cycle that loads it.
+  write or the reset, and the committed copy a gate that opens in the cycle that loads it and
+  while ``presetn`` is applied, when the copy follows the editable registers to their reset values.
 * The reset synchronizers, the synchronizers of the crossings and the gate-enable registers are
   never gated. In clk_core, a gate's enable comes from a register on the ungated clock or from a
   signal registered one cycle ahead of the first load. In pclk, the two enables are decoded from

@@ -296,13 +296,12 @@ order          RTL          netlist      lane gate without ``rst`` (RTL)
 =============  ===========  ===========  =================================
 together       pass         pass         miss, 184 lines on 74 signals
 core_first     pass         pass         miss, 166 lines on 74 signals
-apb_first      pass         miss         miss, 148 lines on 74 signals
+apb_first      pass         pass         miss, 148 lines on 74 signals
 =============  ===========  ===========  =================================
 
-These results come from ``make reset-x-rtl``, ``make reset-x-netlist`` and
-``make reset-x-r3-fails`` on commit b1e5068, with the synthesized netlist of the present RTL
-(72,931 cells, as in run reset-2). The RTL runs take under a second for the three orders, and the
-netlist runs about 5 seconds.
+These results come from ``make reset-x``, ``make reset-x-fails`` and ``make reset-x-r3-fails`` on
+commit a9c0240, with its synthesized netlist (73,641 cells). The RTL runs take under a second for
+the three orders, and the netlist runs about 5 seconds.
 
 With the mutant, the eight lane gates stay closed through each reset. Their enables,
 ``gate_en_q``, ``live_q``, ``valid0`` to ``valid2``, ``dump_valid``, ``power_valid`` and
@@ -312,15 +311,13 @@ later reset makes the gate enables known only while it is applied, which gives t
 lines. No port output is unknown, which is why the testbench runs pass this mutant. With the
 testbench's clock gate model the mutant passes all three orders.
 
-On the netlist in apb_first, ``config_reload`` is unknown from 340 to 420 ns, and the enable of
-the committed copy's gate in the pclk cycle at 410 ns. ``presetn`` ends at 66 ns and
-``core_rst_n`` at 301 ns. In between, the pclk side runs the configuration handshake against the
-unknown ``core_hold`` and acknowledge of a core not yet reset, as the specification allows. The
-core reset ends that handshake through ``core_hold``, but ``config_reload`` is set only by
-``presetn`` and by COMMIT, so it keeps its unknown value until the next request clears it. In
-two-state operation either value leaves the committed copy at its reset values, because
-``config_reload`` is cleared only in the cycle that loads the copy. The RTL run keeps the flag
-known, since an ``if`` whose condition is unknown takes its ``else`` branch in the RTL.
+The first run of the extended check missed on the netlist in apb_first. ``config_reload`` was
+unknown from 340 to 420 ns, and so was the enable of the committed copy's gate in the pclk cycle
+at 410 ns. Between the end of ``presetn`` (66 ns) and of ``core_rst_n`` (301 ns) the pclk side ran
+the configuration handshake against the unknown acknowledge of a core not yet reset, and the
+later core reset left the reload flag as that handshake had. The committed copy now follows the
+editable registers while ``presetn`` is applied, so it holds the reset values when the reset ends
+and the reset owes no reload (commit 8245cb2). All three orders have passed on the netlist since.
 
 On the frozen RTL the netlist run missed at the ports in core_first (``est_tready`` unknown from
 276 to 308 ns) and in apb_first (from 394 to 1,878 ns), because the clk_core and pclk sides of the
