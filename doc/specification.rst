@@ -458,10 +458,14 @@ Clock tree and timing
 ---------------------
 
 The clk_core tree has at most 380 ps of insertion delay at SS and at most 60 ps of skew over all
-its sinks, SRAM clock pins included. The design target is 340 ps. SRAM clock pins are balanced
-with the registers in their channel. The SRAMs need 50 ps of hold (55 ps derated), which a flop in
-the channel misses by up to about 25 ps at FF, so every SRAM input has room for one hold buffer
-(about 1,400 pins and 81 um^2 in all).
+its sinks, SRAM clock pins included. The design target is 340 ps. Each SRAM clock pin has a
+BUFx8 of its own, driven from the branch one level above the leaf buffer of its nearest channel
+registers, so the SRAM is clocked 10 to 25 ps ahead of its channel. Beside the leaf buffer the
+extra stage made the SRAMs the latest sinks of the tree. The SRAMs need 50 ps of hold (55 ps
+derated), which a flop in the channel clocked with the SRAM misses by up to about 25 ps at FF. The
+lead covers part of that, and every SRAM input keeps room for one hold buffer (about 1,400 pins and
+81 um^2 in all). The read and write paths of the SRAMs have more than 80 ps of setup slack, which
+pays for the lead.
 
 The critical paths are the broadcast from the channels to the lanes and the accumulator feedback.
 Both have a register at each end and nothing else in the cycle. Port budgets refer to the mean
@@ -476,8 +480,12 @@ The core is a 3:2 rectangle whose area is (logic area + macro area) / 0.63. The 
 8 x 16.72 x 84 um^2 for the estimate macros and 4 x 16.72 x 42 um^2 for the correlation and power
 macros, 14,045 um^2 in all, as the macros' abstracts give. With 80,000 cells of about 0.13 um^2
 (10,400 um^2) the core is 38,800 um^2, about 241 x 161 um. The standard-cell density in the area
-that the macros leave is then about 42%. The outline follows the trial synthesis and is frozen at
-RTL freeze.
+that the macros leave is then about 42%.
+
+The outline is frozen at the core and die of run reset-2 (commit 5ff3043): a core of
+245.808 x 164.160 um inside a die of 250.128 x 168.480 um, with a margin of 2.16 um. The floorplan
+script places pins, macros and channels from these values and refuses a netlist that fills less
+than 60% or more than 66% of the core. The synthesized netlist of commit a9c0240 fills 63.1%.
 
 ::
 
@@ -500,13 +508,15 @@ bank multiplexer, the read capture register and their hold buffers. The correlat
 and C1 stand above the power macros P0 and P1, facing channel c4, beside the selection logic.
 
 ===========================================  =================================================
-dimension                                    value
+dimension                                    value, as placed by the floorplan script
 ===========================================  =================================================
 macro columns                                10 x 16.72 um = 167.2 um
-channels c0 to c4                            5 x 10 um minimum = 50 um
-row width, macros and channels               217.2 um of 241 um
-gaps between macro backs (4) and west edge   5 x 2 um, leaving about 14 um at the east end
-row height                                   84 um, leaving a north band of about 77 um
+channels c0 to c4                            5 x 10 um = 50 um
+gaps between macro backs (4)                 4 x 0.236 um
+row width, macros, channels and gaps         218.194 um of 245.808 um, from x = 2.16 um
+free at the east end of the row              27.614 um
+row height                                   84 um (C0 and C1 stacked to 84.48 um), leaving a
+                                             north band of 80.16 um
 ===========================================  =================================================
 
 Each channel of 10 um by 84 um holds about 256 flops and 128 multiplexers, near 100 um^2, so
