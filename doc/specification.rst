@@ -460,7 +460,7 @@ Clock tree and timing
 The clk_core tree has at most 380 ps of insertion delay at SS and at most 60 ps of skew over all
 its sinks, SRAM clock pins included. The design target is 340 ps. Each SRAM clock pin has a
 BUFx8 of its own, driven from the branch one level above the leaf buffer of its nearest channel
-registers, so the SRAM is clocked 10 to 25 ps ahead of its channel. Beside the leaf buffer the
+registers, so the SRAM is clocked up to about 25 ps ahead of its channel. Beside the leaf buffer the
 extra stage made the SRAMs the latest sinks of the tree. The SRAMs need 50 ps of hold (55 ps
 derated), which a flop in the channel clocked with the SRAM misses by up to about 25 ps at FF. The
 lead covers part of that, and every SRAM input keeps room for one hold buffer (about 1,400 pins and
