@@ -223,21 +223,26 @@ final-picture: $(FLOW_FINAL)/bse.gds
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_FINAL)/bse.def IMAGE_FILE=$(FLOW_FINAL)/bse.png \
 	  LEF_FILES="$(FLOW_LEFS)" $(FLOW_PICTURE) scripts/layout_picture.tcl
 
-# hand-off views: GDS, LEF, netlist, SPEF, func and shift SDC, and Liberty at SS, TT and FF
+# hand-off views: GDS, LEF, netlists, SPEF, func and shift SDC, Liberty at SS, TT and FF, and the database
 VIEW_DIR = build/views
 VIEW_CORNERS = SS TT FF
+VIEW_SESSION = PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(FLOW_FINAL)/bse.odb VIEW_DIR=$(VIEW_DIR) \
+  $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/write_views.tcl > $(VIEW_DIR)/$(1).log 2>&1 \
+  || { tail -n 20 $(VIEW_DIR)/$(1).log; exit 1; }
 
 views: $(VIEW_DIR)/bse_SS.lib
 
 $(VIEW_DIR)/bse_SS.lib: $(FLOW_FINAL)/bse.gds flow/write_views.tcl constraints/bse_func.sdc constraints/bse_shift.sdc
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	cp $(FLOW_FINAL)/bse.gds constraints/bse_func.sdc constraints/bse_shift.sdc $(VIEW_DIR)/
-	grep -v '^set_driving_cell' constraints/bse_func.sdc > $(VIEW_DIR)/model.sdc
+	cp $(FLOW_FINAL)/bse.gds $(FLOW_FINAL)/bse.odb $(VIEW_DIR)/
+	VIEW_STEP=layout VIEW_CORNERS=SS $(call VIEW_SESSION,layout)
+	set -e; for mode in func shift; do \
+	  VIEW_STEP=sdc VIEW_CORNERS="SS FF" VIEW_MODE=$$mode SDC_FILE=constraints/bse_$$mode.sdc $(call VIEW_SESSION,sdc_$$mode); \
+	done
+	grep -v '^set_driving_cell' $(VIEW_DIR)/bse_func.sdc > $(VIEW_DIR)/model.sdc
 	set -e; for corner in $(VIEW_CORNERS); do \
-	  PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(FLOW_FINAL)/bse.odb SDC_FILE=$(VIEW_DIR)/model.sdc \
-	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/write_views.tcl \
-	    > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	  VIEW_STEP=model VIEW_CORNERS=$$corner SDC_FILE=$(VIEW_DIR)/model.sdc $(call VIEW_SESSION,model_$$corner); \
 	done
 	rm $(VIEW_DIR)/model.sdc
 	ls $(VIEW_DIR)
