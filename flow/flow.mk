@@ -44,7 +44,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # database to DEF, in the place-and-route tool that wrote it
 FLOW_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit flow/write_def.tcl
 
-.PHONY: cts cts-report grt route eco final gds layout final-picture views
+.PHONY: cts cts-report grt route eco final gds layout final-picture views views-check views-check-fails views-commit
 .PHONY: floorplan floorplan-check power-sources place place-check place-check-fails place-timing place-congestion layout-picture clean-layout
 
 floorplan: $(FLOW_FLOORPLAN)/bse.def
@@ -246,3 +246,57 @@ $(VIEW_DIR)/bse_SS.lib: $(FLOW_FINAL)/bse.gds flow/write_views.tcl constraints/b
 	done
 	rm $(VIEW_DIR)/model.sdc
 	ls $(VIEW_DIR)
+
+# the committed views, from the last build
+VIEW_COMMITTED = views/bse.lef views/bse_SS.lib views/bse_FF.lib
+
+views-commit: $(VIEW_DIR)/bse_SS.lib
+	mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_COMMITTED))) views/
+
+# abstract against the layout and the floorplan, models against the port budgets, netlists against each other and the RTL
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(FLOW_FINAL)/bse.def --floorplan $(FLOW_FLOORPLAN)/floorplan.json \
+  --floorplan-script flow/floorplan.py --sdc constraints/bse_func.sdc
+VIEW_ABSTRACT = --lef $(VIEW_DIR)/bse.lef
+VIEW_MODELS = --liberty SS=$(VIEW_DIR)/bse_SS.lib --liberty FF=$(VIEW_DIR)/bse_FF.lib
+VIEW_LIMITS = --limits signoff/bse.limits.toml
+VIEW_NETLISTS = --netlist $(VIEW_DIR)/bse.v --physical-netlist $(VIEW_DIR)/bse_physical.v
+
+views-check: EQUIV_DIR = $(VIEW_DIR)/check/equiv
+views-check: $(VIEW_DIR)/bse_SS.lib
+	$(VIEW_CHECK) $(VIEW_ABSTRACT) $(VIEW_MODELS) $(VIEW_LIMITS) $(VIEW_NETLISTS)
+	mkdir -p $(VIEW_DIR)/check
+	$(call STRIP_SCAN_OUT,$(VIEW_DIR)/bse.v,$(VIEW_DIR)/check/bse_without_scan_out.v)
+	$(call EQUIV_RUN,$(RTL_FILES),$(VIEW_DIR)/check/bse_without_scan_out.v,$(SYNTH_HINTS),$(EQUIV_JOB),$(EQUIV_LAYOUT_REF_OPTIONS))
+
+# $(call VIEW_CHECK_FAILS,case,views,item that must fail)
+VIEW_CHECK_FAILS = if $(VIEW_CHECK) $(2) > $(VIEW_DIR)/bad/$(1).txt; then echo "views check passed $(1)"; exit 1; fi; \
+  grep '^$(strip $(3)): .*FAIL$$' $(VIEW_DIR)/bad/$(1).txt
+
+# the check must fail on each bad copy: a wrong size, a pin on another side, M8 blocked off the straps, a port
+# missing from a model, a clock not marked, a fast model with slow figures, a tighter output budget and a changed cell
+views-check-fails: $(VIEW_DIR)/bse_SS.lib
+	rm -rf $(VIEW_DIR)/bad
+	mkdir -p $(VIEW_DIR)/bad
+	sed -e 's/^  SIZE [0-9.]* BY/  SIZE 300 BY/' $(VIEW_DIR)/bse.lef > $(VIEW_DIR)/bad/size.lef
+	sed -e '/^  PIN est_tdata\[0\]$$/,/^  END est_tdata\[0\]$$/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  100.008 0 100.032 0.084 ;/}' \
+	  $(VIEW_DIR)/bse.lef > $(VIEW_DIR)/bad/side.lef
+	sed -e 's/^    LAYER M8 ;$$/&\n     RECT  0 0 10 10 ;/' $(VIEW_DIR)/bse.lef > $(VIEW_DIR)/bad/straps.lef
+	sed -e '/^    pin("res_tlast") {$$/,/^    }$$/d' $(VIEW_DIR)/bse_SS.lib > $(VIEW_DIR)/bad/port.lib
+	sed -e '/^    pin("clk_core") {$$/,/clock : true/s/clock : true/clock : false/' $(VIEW_DIR)/bse_SS.lib > $(VIEW_DIR)/bad/clock.lib
+	sed -e '/"est_\*"/,/output_ns/s/^output_ns = \[\([0-9.]*\), [0-9.]*\]/output_ns = [\1, 0.6]/' signoff/bse.limits.toml \
+	  > $(VIEW_DIR)/bad/limits.toml
+	sed -e '0,/^ \(SDF[A-Za-z0-9]*\)_ASAP7_75t_L /s//\1_ASAP7_75t_R /' $(VIEW_DIR)/bse_physical.v > $(VIEW_DIR)/bad/physical.v
+	$(call VIEW_CHECK_FAILS,size,--lef $(VIEW_DIR)/bad/size.lef $(VIEW_MODELS) $(VIEW_LIMITS) $(VIEW_NETLISTS),lef size)
+	$(call VIEW_CHECK_FAILS,side,--lef $(VIEW_DIR)/bad/side.lef $(VIEW_MODELS) $(VIEW_LIMITS) $(VIEW_NETLISTS),lef pins)
+	$(call VIEW_CHECK_FAILS,straps,--lef $(VIEW_DIR)/bad/straps.lef $(VIEW_MODELS) $(VIEW_LIMITS) $(VIEW_NETLISTS),lef M8)
+	$(call VIEW_CHECK_FAILS,port,$(VIEW_ABSTRACT) --liberty SS=$(VIEW_DIR)/bad/port.lib --liberty FF=$(VIEW_DIR)/bse_FF.lib \
+	  $(VIEW_LIMITS) $(VIEW_NETLISTS),liberty SS ports)
+	$(call VIEW_CHECK_FAILS,clock,$(VIEW_ABSTRACT) --liberty SS=$(VIEW_DIR)/bad/clock.lib --liberty FF=$(VIEW_DIR)/bse_FF.lib \
+	  $(VIEW_LIMITS) $(VIEW_NETLISTS),liberty SS ports)
+	$(call VIEW_CHECK_FAILS,corner,$(VIEW_ABSTRACT) --liberty SS=$(VIEW_DIR)/bse_SS.lib --liberty FF=$(VIEW_DIR)/bse_SS.lib \
+	  $(VIEW_LIMITS) $(VIEW_NETLISTS),liberty FF against SS)
+	$(call VIEW_CHECK_FAILS,budget,$(VIEW_ABSTRACT) $(VIEW_MODELS) --limits $(VIEW_DIR)/bad/limits.toml $(VIEW_NETLISTS),\
+	  liberty SS est_\* res_\* clock-to-output)
+	$(call VIEW_CHECK_FAILS,netlist,$(VIEW_ABSTRACT) $(VIEW_MODELS) $(VIEW_LIMITS) \
+	  --netlist $(VIEW_DIR)/bse.v --physical-netlist $(VIEW_DIR)/bad/physical.v,netlists)
