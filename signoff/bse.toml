@@ -6,6 +6,19 @@ synth = "build/bse/synth/bse.v"
 def = "build/bse/final/bse.def"
 gds = "build/bse/final/bse.gds"
 
+# hand-off views, committed and rebuilt by make views from the final layout
+[[rebuilt]]
+committed = "views/bse.lef"
+built = "build/views/bse.lef"
+
+[[rebuilt]]
+committed = "views/bse_SS.lib"
+built = "build/views/bse_SS.lib"
+
+[[rebuilt]]
+committed = "views/bse_FF.lib"
+built = "build/views/bse_FF.lib"
+
 [[macro]]
 name = "fakeram_256x128"
 
