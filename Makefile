@@ -76,6 +76,6 @@ bench:
 ci: model-test synth equiv place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings bench
 
 # the whole sign-off run
-signoff: layout
+signoff: layout views
 	signoff run $(CONFIG) --out build/signoff
 	$(MAKE) --no-print-directory -k metrics power scan-shift scan-shift-fails reset-x
