@@ -1,0 +1,185 @@
+Tilefish-BSE hand-off views
+===========================
+
+``bse`` is handed to chip integration as a flat hard macro. Its views are written by
+``make views`` from the final layout (``build/bse/final/bse.odb``) into ``build/views/``. The
+place-and-route tool writes them with ``flow/write_views.tcl``, one session for the layout views,
+one for each mode's constraints and one for each corner's timing model. The abstract and the SS and
+FF timing models are also committed under ``views/``. The sign-off configuration lists these three
+as rebuilt views, so the whole sign-off run fails when a fresh ``make views`` does not reproduce
+them, with Liberty figures allowed to move by 1% or 0.5 ps. Their first line says that they are
+generated, and they carry no date, user or path of the build machine.
+
+Views
+-----
+
+=============================  ===========================================================  =========
+file                           contents                                                     committed
+=============================  ===========================================================  =========
+``bse.gds``                    layout of the final stage, the SRAM macros as empty cells    no
+``bse.lef``                    abstract: size, pins, obstructions                           yes
+``bse.v``                      routed netlist without fill, tap and decap cells             no
+``bse_physical.v``             routed netlist with every cell and the VDD and VSS pins      no
+``bse.spef``                   extracted parasitics of every net                            no
+``bse_func.sdc``               func constraints with the port budgets resolved              no
+``bse_shift.sdc``              shift constraints with the port budgets resolved             no
+``bse_SS.lib``                 timing model at SS (0.63 V, 100 C)                           yes
+``bse_TT.lib``                 timing model at TT                                           no
+``bse_FF.lib``                 timing model at FF                                           yes
+``bse.odb``                    routed database of the final stage                           no
+``*.log``                      log of each session                                          no
+=============================  ===========================================================  =========
+
+The SRAM macros are empty in the GDS because the kit's memories have abstracts alone.
+
+Abstract
+--------
+
+The abstract's SIZE is the die, and each port is a pin on the edge that the floorplan script
+planned for it.
+
+=========  =====  ==============================================================================
+edge       layer  ports
+=========  =====  ==============================================================================
+west       M4     estimate stream (``est_*``)
+east       M4     result stream (``res_*``)
+north      M5     ``clk_core``, ``pclk``, both resets, APB, ``irq``, ``scan_en``, ``test_mode``,
+                  ``scan_in``, ``scan_out``
+=========  =====  ==============================================================================
+
+M1 to M7 are blocked over the whole die, since signals are routed on all of them. M8 and M9 carry
+only the power straps. M8 is blocked exactly where its straps lie, and the M9 straps are the VDD
+and VSS pins with no obstruction over them, so the supply pins stay reachable from above. The
+tool's own abstract blocks M8 and M9 over the die as well, and ``flow/write_views.tcl`` replaces
+those two layers by the straps of the layout.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session that has loaded the libraries of its
+own corner alone, because with several corners loaded the fast model takes the slow corner's
+clock-to-output. The session reads the views' SPEF and the handed-off func constraints without
+their ``set_driving_cell`` lines, since the integrating level adds the delay of its own drivers.
+The SRAM macros have typical timing views only, at every corner.
+
+The model counts from the clock pins. The setup and hold of an input and the clock-to-output of an
+output include the clock tree inside the block, and each clock pin carries that tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the insertion delay at the
+earliest and at the latest register over the clock's input transition. Sign-off counts the port
+budgets from the mean clock arrival at the registers instead.
+
+The model carries no clock uncertainty and no input driver. The writer leaves out exceptions
+with ``-through`` or ``-to`` and warns so. The arcs of ``core_rst_n`` and ``presetn`` into their
+synchronizers therefore keep a setup and a hold check that the constraints relax, and
+integration must treat both resets as asynchronous inputs. The early figures of each output stand
+in the timing groups that have an ``sdf_cond``, and the late figures in the groups without one.
+
+Parasitics and constraints
+--------------------------
+
+The kit has a single extraction rules file with one model, so one SPEF is written and serves the
+SS, TT and FF views alike. Parasitics at the SS and FF extraction corners (maximum and minimum RC)
+cannot be written from this kit. Sign-off extracts with the same rules.
+
+The project's constraints source a script of the sign-off command that places each port delay at
+the mean clock arrival at the registers, by a reference register chosen once the clock tree is
+built. That script is not handed off. In ``bse_func.sdc`` and ``bse_shift.sdc`` its result stands
+in its place as a plain ``-reference_pin`` on the register that it chose with the SS and FF
+libraries and the views' SPEF loaded, and ``set_propagated_clock [all_clocks]`` stands where the
+script was sourced. The reference pins lie inside the block, so these files serve timing of the
+flat netlist with its SPEF, not of the timing model. They keep the layout flow's switch
+``BSE_SCAN_FREE``, which must stay unset at integration so that func holds ``scan_en`` and
+``test_mode`` at 0.
+
+Netlists
+--------
+
+``bse.v`` holds the logic cells, the tie cells and the SRAM macros without supply pins. It serves
+simulation, timing with the SPEF and the equivalence check. ``bse_physical.v`` adds every fill, tap
+and decap cell and connects VDD and VSS on every cell, for LVS and power analysis.
+
+Check
+-----
+
+``make views-check`` runs ``scripts/check_views.py`` on the built views and then proves ``bse.v``
+equivalent to the RTL with the scan outputs aside, by the same machinery as ``make equiv-layout``.
+It fails on any mismatch, and also when a file is missing or a line of a view cannot be read.
+
+=====================  ===================================================================  ==========================================
+item                   compares                                                             with
+=====================  ===================================================================  ==========================================
+lef size               SIZE of the abstract                                                 DIEAREA of the final DEF
+lef pins               each port's pin: direction, layer, edge                              floorplan, floorplan script, final DEF
+lef obstructions       M1 to M7                                                             the whole die
+lef M8, lef M9         obstructions and pins on the layer, both ways                        straps in the final DEF
+liberty ports          every port, its direction and clock attribute                        final DEF, clocks of the func SDC
+liberty budgets        setup, hold and clock-to-output of each port with a budget           sign-off limits
+liberty FF against SS  clock insertion and clock-to-output                                  SS model
+netlists               instances and ports of both netlists                                 each other, final DEF
+equivalence            ``bse.v`` without scan outputs                                       RTL
+=====================  ===================================================================  ==========================================
+
+The budgets come from the sign-off limits: 285 ps in and 355 ps out for ``est_*`` and ``res_*``
+against the 709 ps of clk_core, and 4.5 ns both ways for APB and ``irq`` against the 10 ns of
+pclk. Every table is read at clock and data transitions from 0 to 60 ps, the clock slew limit of
+sign-off in ASAP7, and at the 4 fF output load of the limits. The insertion delay is taken out on
+the safe side. With the input delays *d*\ :sub:`min` and *d*\ :sub:`max`, the output delays
+*o*\ :sub:`min` and *o*\ :sub:`max`, the period *T* and the earliest and latest insertion delays
+*I*\ :sub:`min` and *I*\ :sub:`max`, every table value must meet:
+
+* setup + *I*\ :sub:`max` + *d*\ :sub:`max` <= *T*,
+* hold - *I*\ :sub:`min` <= *d*\ :sub:`min`,
+* clock-to-output - *I*\ :sub:`min` <= *T* - *o*\ :sub:`max`,
+* clock-to-output - *I*\ :sub:`max` >= -*o*\ :sub:`min`.
+
+This is stricter than sign-off by the spread of the clock tree, since sign-off takes the mean
+arrival. Inputs that no logic reads (``apb_pwdata[31:24]``) have no arc and are listed in a note.
+
+The check does not read the GDS, the SPEF, the TT model or the database, and it does not read the
+constraints back. It does not compare the model's arcs with timing of the netlist and SPEF, and it
+compares ``bse_physical.v`` with ``bse.v`` only by its instances and ports. The scan ports and the
+shift mode, whose budgets are set in the sign-off configuration, are not checked against the
+models, which are written for func alone.
+
+``make views-check-fails`` feeds the check eight bad copies and passes only when each one fails
+its item: a LEF with another SIZE, ``est_tdata[0]`` moved to the south edge on M5, an M8
+obstruction away from the straps, ``res_tlast`` removed from the SS model, ``clk_core`` not
+marked as a clock, the SS model given as the FF model, a 600 ps output budget, and a scan
+flip-flop of another cell in ``bse_physical.v``.
+
+Results
+-------
+
+``make views-check`` on the layout built from commit 42f9109 gave these figures. The worst port
+of each figure is named.
+
+===================================================  ======================  ======================
+figure (ps)                                          SS                      FF
+===================================================  ======================  ======================
+clk_core insertion, earliest and latest, at 0 ps     233.7, 296.1            150.8, 188.4
+pclk insertion, earliest and latest, at 0 ps         184.2, 204.8            116.0, 129.3
+setup + insertion + 285, at most 709                 642.9 (res_tready)      478.0 (res_tready)
+hold - insertion, at most 0                          -8.7 (est_tuser[8])     -4.3 (est_tuser[6])
+clock-to-output - insertion, at most 354             267.9 (est_tready)      149.0 (est_tready)
+clock-to-output - insertion, at least 0              69.4 (res_tdata[57])    28.3 (res_tdata[57])
+===================================================  ======================  ======================
+
+The abstract matched the die of 250.128 by 168.480 um, 318 ports, and the 65 M8 and 98 M9 straps.
+The equivalence checker found ``bse.v`` equivalent to the RTL. At 4 threads ``make views`` took
+30 s, ``make views-check`` 25 s and ``make views-check-fails`` 19 s.
+
+Regeneration
+------------
+
+After a new final layout the committed views are rebuilt and compared::
+
+    make views
+    make views-check
+    make views-check-fails
+    make views-commit
+    git add views
+    git commit
+
+``make views-commit`` copies the abstract and the SS and FF models from ``build/views/`` to
+``views/``. Rebuilds from the same layout gave byte-identical views at 1 and at 4 threads and
+from another build folder.

@@ -88,7 +88,8 @@ be a link to a cache folder.
 | `make bench` | lock, design, the eleven bench runs, coverage and mutants in the sign-off command |
 | `make synth`, `make place`, `make route`, `make layout` | the flow stage by stage |
 | `make metrics`, `make power`, `make reset-x`, `make scan-shift` | the project's own measurements and checks |
-| `make views` | the hand-off views: GDS, LEF, netlist, SPEF, both SDCs, Liberty at SS, TT and FF |
-| `make signoff` | rebuild to GDS, run the whole sign-off and then the project's own checks |
+| `make views` | the hand-off views of `doc/views.rst`: GDS, LEF, netlists, SPEF, both SDCs, Liberty at SS, TT and FF, database |
+| `make views-check` | the views against the layout, the floorplan, the port budgets and the RTL (`make views-check-fails` shows it failing) |
+| `make signoff` | rebuild to GDS and the views, run the whole sign-off and then the project's own checks |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
