@@ -2,12 +2,12 @@
 set step $::env(VIEW_STEP)
 set view_dir $::env(VIEW_DIR)
 
-# the tool's first line names its build, which the committed views must not carry
+# comments ahead of the first statement may name the tool's build, which the committed views must not carry
 proc put_header {file text} {
   set channel [open $file]
   set lines [split [read $channel] \n]
   close $channel
-  if {[string match "*generated-by:*" [lindex $lines 0]]} {
+  while {[regexp {^\s*(#|/\*.*\*/\s*$)} [lindex $lines 0]]} {
     set lines [lrange $lines 1 end]
   }
   set channel [open $file w]
