@@ -79,3 +79,14 @@ ci: model-test synth equiv place early place-check layout route-check route-chec
 signoff: layout
 	signoff run $(CONFIG) --out build/signoff
 	$(MAKE) --no-print-directory -k metrics power scan-shift scan-shift-fails reset-x
+
+# generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
+TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)
+LAYOUT_RUN ?=
+
+.PHONY: pin-table
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py --def $(TABLE_BUILD)/final/bse.def --run "$(LAYOUT_RUN)" \
+	  --table doc/pin_table.rst --list doc/pin_list.rst --config $(CONFIG) --feed doc/feed_points.rst
+
