@@ -84,9 +84,14 @@ signoff: layout
 TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)
 LAYOUT_RUN ?=
 
-.PHONY: pin-table
+.PHONY: pin-table chain-table integration-tables
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py --def $(TABLE_BUILD)/final/bse.def --run "$(LAYOUT_RUN)" \
 	  --table doc/pin_table.rst --list doc/pin_list.rst --config $(CONFIG) --feed doc/feed_points.rst
 
+chain-table:
+	$(PYTHON) scripts/chain_table.py --chains $(TABLE_BUILD)/place/scan_chains.txt --run "$(LAYOUT_RUN)" \
+	  --out doc/scan_chains.rst
+
+integration-tables: pin-table chain-table
