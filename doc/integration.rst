@@ -1,0 +1,292 @@
+Tilefish-BSE integration
+========================
+
+``bse`` is the beam SINR estimator of Tilefish-BSE, a flat hard macro in ASAP7. Its datapath and
+both AXI4-Stream ports run on clk_core at 709 ps (1.41 GHz), and its APB port on pclk at 10 ns.
+It holds 91,551 placed cells and twelve SRAM macros (signoff-4). The layout of run reset-2 passed
+the whole sign-off run signoff-4 in both modes at every corner. The function, ports and registers
+are specified in the documents Tilefish-BSE specification and Tilefish-BSE interface. The runs
+named here are recorded in the documents Tilefish-BSE runs and Sign-off runs.
+
+The chip receives the views below, which ``make views`` writes from the final layout.
+
+===================  ================================  ============================================
+view                 files                             contents
+===================  ================================  ============================================
+layout               ``bse.gds``                       the routed block. The SRAMs are empty cells,
+                                                       because the kit gives them as abstracts only
+abstract             ``bse.lef``                       outline, pins and obstructions
+netlist              ``bse.v``                         the routed netlist
+parasitics           ``bse.spef``                      extracted from the routed layout
+constraints          ``bse_func.sdc``,                 functional and shift modes
+                     ``bse_shift.sdc``
+timing models        ``bse_SS.lib``, ``bse_TT.lib``,   one corner each, written without the input
+                     ``bse_FF.lib``                    drivers, whose delay the chip adds itself
+===================  ================================  ============================================
+
+Outline and pins
+----------------
+
+The outline is a 3:2 rectangle and has been frozen since RTL freeze. Standard cells and SRAMs lie
+in the core, inside a margin on every side. The estimate stream has its pins on the west edge,
+the result stream on the east edge, and APB, the clocks, resets, scan and test ports on the north
+edge. The south edge has no pins, because the row of estimate SRAMs stands on the core's south
+edge.
+
+A pin's position is the centre of its shape, measured from the die origin at the south-west
+corner. It is taken along y on the west and east edges and along x on the north edge. For a bus,
+"from" gives bit 0 and "to" the highest bit. The pins sit on routing tracks, so their pitch varies
+within the range given. The section Pin positions lists every pin.
+
+.. include:: pin_table.rst
+
+Layers and keep-out
+^^^^^^^^^^^^^^^^^^^
+
+The block uses every metal layer over its whole outline. Signals are routed on M2 to M7. The power
+grid has rails on M1 and M2 and straps on M5 to M9, and M8 and M9 carry nothing else (specification,
+section Power grid). The abstract marks M1 to M9 and the threshold-voltage layers as obstructed over
+the whole outline. The chip therefore routes nothing across the block, and connects to it only at
+the signal pins on the edges and at the M9 supply straps from above.
+
+The specification sets no halo around the outline. The block's cells stop at the core edge, but
+its wires may run in the margin, so the chip's spacing rules apply from the outline itself. The
+halo of 1.08 um around each SRAM and the partial placement blockages over the SRAM channels lie
+inside the core.
+
+Clocks
+------
+
+clk_core and pclk are asynchronous. Every crossing between them is made inside the block, by
+two-flop synchronizers and four-phase handshakes (specification, section Clocks and resets), so
+the chip needs no phase or frequency relation between the two clocks. pclk is signed off at
+10 ns, and the reset handshakes hold for pclk periods up to 30 ns. In the shift mode both clocks
+run at 10 ns.
+
+==========  ==========  ==========  ==================  ==================  ====================
+clock       func        shift       setup uncertainty   hold uncertainty    driver at the pin
+==========  ==========  ==========  ==================  ==================  ====================
+clk_core    709 ps      10 ns       25 ps               8 ps                BUFx4_ASAP7_75t_R
+pclk        10 ns       10 ns       25 ps               8 ps                BUFx4_ASAP7_75t_R
+==========  ==========  ==========  ==================  ==================  ====================
+
+Both modes apply an on-chip variation derate of 5% to cells and nets, and 10% to the SRAMs.
+
+The clock trees were measured at SS in two ways. The flow's clock report takes the late arrival
+at every sink, SRAM clock pins included. The sign-off timing takes each register's arrival midway
+between early and late, and leaves the SRAMs out. The port budgets count from the sign-off's mean.
+
+===================================================  ==========  ==========  ========  ==========
+figure at SS                                         clk_core    pclk        limit     run
+===================================================  ==========  ==========  ========  ==========
+insertion delay, latest sink (flow)                  345.9 ps    236.7 ps    380 ps    reset-2
+insertion delay, mean over all sinks (flow)          319.4 ps    232.6 ps              reset-2
+insertion delay, earliest sink (flow)                299.0 ps    220.4 ps              reset-2
+skew over all sinks (flow)                           46.9 ps     16.2 ps     60 ps     reset-2
+insertion delay, mean over the registers (sign-off)  295.4 ps    not given             signoff-4
+skew over the registers (sign-off)                   42.0 ps     not given   60 ps     signoff-4
+largest offset of a port register from that mean     13.8 ps     not given   35.5 ps   signoff-4
+levels of clock gating                               2           1           2         reset-2
+===================================================  ==========  ==========  ========  ==========
+
+The flow's clock report (``scripts/clock_skew.tcl``) reads the slow libraries alone, so it gives
+no figure at FF. Those figures are to be filled from the final run.
+
+========================================  ===================================
+figure at FF                              value
+========================================  ===================================
+clk_core insertion delay and skew         to be filled from the final run
+pclk insertion delay and skew             to be filled from the final run
+========================================  ===================================
+
+The specification caps clk_core insertion delay at 380 ps at SS, and the block's neighbours can
+be balanced to that cap. The port budgets count from the mean arrival at the block's registers,
+however, which was 295.4 ps at SS (signoff-4). A chip register that sees clk_core later than that
+mean loses the difference from the input budget and from the hold margin of the block's outputs,
+and gains it on the output budget. At 380 ps the difference is 84.6 ps at SS. The timing models
+carry the block's own latency at each corner.
+
+Port timing
+-----------
+
+Each port budget is the chip's share of a path between a chip register and the block. It counts
+from the clock edge as it arrives, on average, at the block's registers, and not from the clock
+pin. For an input, the budget is the latest time after that edge at which the data may reach the
+pin. For an output, it is the time that the chip may take from the pin to its capturing register,
+setup included. Every minimum is 0 ps. An input may thus change right at
+the reference edge, and an output may change right after it, so the chip's own path must cover
+the hold time of its capturing register.
+
+==========================================================  ========  ==========  ==========  ======
+ports                                                       clock     direction   budget      mode
+==========================================================  ========  ==========  ==========  ======
+est_tvalid, est_tdata, est_tlast, est_tuser, res_tready     clk_core  in          285 ps      func
+est_tready, res_tvalid, res_tdata, res_tlast                clk_core  out         355 ps      func
+apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata    pclk      in          4.5 ns      func
+apb_prdata, apb_pready, apb_pslverr, irq                    pclk      out         4.5 ns      func
+scan_in[6:0]                                                clk_core  in          200 ps      func
+scan_out[6:0]                                               clk_core  out         200 ps      func
+scan_in[7]                                                  pclk      in          4.5 ns      func
+scan_out[7]                                                 pclk      out         4.5 ns      func
+every port but the clocks, resets, scan_en and test_mode    both      in and out  4.0 ns      shift
+==========================================================  ========  ==========  ==========  ======
+
+Every stream and APB port meets a register next to its pin, and the registers at the ports lie
+within 13.8 ps of the mean clock arrival (signoff-4). The budgets were signed off in signoff-4
+with every input driven by a BUFx2_ASAP7_75t_R, the clocks by a BUFx4_ASAP7_75t_R and 4 fF on
+every output. That run read setup at +14.2 ps at SS in the functional mode and hold at +7.4 ps at
+FF in both modes.
+
+core_rst_n and presetn are asynchronous to their clocks. Each enters a two-flop synchronizer, and
+its wire inside the block is bounded to 709 ps, so the chip can drive it from any clock or none.
+scan_en and test_mode are constant in each mode, and the constraints time no path from them.
+
+Both constraint files take the reference register for the budgets from a procedure of the
+sign-off command (``at_mean_arrival``), which they source by its installed path. A chip timer
+that reads these files needs that procedure, or the reference pin that it chooses, which is the
+register whose clock arrival lies nearest the mean at every corner.
+
+Resets
+------
+
+Both resets are active low. Each is synchronized by two flops of its own clock and applied
+synchronously, so each clock must run while its reset is low.
+
+==============  ======================  ============================
+reset           minimum length          at the signed-off period
+==============  ======================  ============================
+core_rst_n      8 clk_core cycles       5.7 ns
+presetn         4 pclk cycles           40 ns
+==============  ======================  ============================
+
+At power-up the resets may come in either order, each for at least its minimum length, with pclk
+at a period of 30 ns or less. Each reset also clears the other domain's side of the handshakes,
+so the reset that comes second clears both sides. Until both domains have been reset, the
+outputs of the domain not yet reset are undefined, and ERROR may hold bits that a core not yet
+reset reported. Once both resets have ended, the reset configuration is transferred to clk_core
+and ``est_tready`` rises. The four-state reset run (``make reset-x``, run reset-2) applied both
+resets at their minimum lengths in three orders (together, core first and APB first) on the RTL
+and on the synthesized netlist. In every order the control outputs were known after their own
+reset, and ``est_tready`` rose within the run's bound of 1.5 us.
+
+A core reset alone clears the estimate and result streams. ``est_tready`` and ``res_tvalid`` are 0
+from the second clk_core edge after ``core_rst_n`` falls. Subbands in flight and results waiting in
+the FIFO are lost, and the rest of a frame cut by the reset arrives as a new frame, which is
+discarded and reported by one ERROR beat. The APB registers and ERROR are kept. The committed
+configuration is transferred again after the reset, and configuration writes return ``apb_pslverr``
+from within 4 pclk cycles of the fall until it has been staged. ``est_tready`` rises after that, at
+least 127 clk_core cycles after ``core_rst_n`` rises.
+
+An APB reset alone returns the APB registers, the committed configuration, ERROR, IRQ_ENABLE and
+``irq`` to their reset values, and ``apb_pready`` is 0 while it is applied. ``est_tready`` falls
+within 2 pclk and 4 clk_core edges after ``presetn`` falls and stays 0 until the reset
+configuration has been staged after the reset. Subbands whose accumulation has started finish
+with their own configuration, and later subbands use the reset values until software commits
+its configuration again.
+
+The interface's section Resets gives every case, including accesses and handshakes that meet a
+reset. In ``test_mode`` each synchronizer passes its port straight through, so a reset acts at
+the next clock edge.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, at a nominal 0.7 V. Both rails are brought out as the M9
+straps in the table Supply pins above. The chip feeds each rail at the feed points below, which
+stand in for its bumps in the block's drop analysis. Each rail has one point every 50 um in both
+directions, the two rails interleave on a 25 um checkerboard, and each point lies on a crossing of
+its rail's M9 and M8 straps. The block's drop figures hold only for a chip grid that supplies each
+rail at these points or on a finer pitch.
+
+.. include:: feed_points.rst
+
+The drop analysis held each feed point at the supply and found the drops below. The chip's own
+drop to the feed points adds to them, so against the specification's limit of 3% per rail the
+chip's grid may drop only the remainder.
+
+=====  =================  ============  ===================  ==========
+rail   drop in the block  limit         left for the chip    run
+=====  =================  ============  ===================  ==========
+VDD    2.17% (15.2 mV)    3% (21 mV)    0.83% (5.8 mV)       signoff-4
+VSS    2.25% (15.8 mV)    3% (21 mV)    0.75% (5.2 mV)       signoff-4
+=====  =================  ============  ===================  ==========
+
+That analysis used 126.4 mW at TT from the workload run at full activity (signoff-4). Of this,
+69.8 mW was in the SRAMs. That share is their Liberty power in the workload run plus 3 mW for
+each 256x128 and 2 mW for each 256x64 macro, which the specification adds so that every SRAM
+counts as active. These SRAM figures rest on the kit's abstract SRAM model and are estimates.
+
+The tables below give the power at TT for three workloads over one 0.5 ms slot of 705,000 clk_core
+cycles: full load with 32 subbands at U = 16, quarter load with 8 and idle with none, and the
+split of full load by unit. Standard-cell power comes from the gate-level activity of the routed
+netlist with extracted parasitics. SRAM power rests on the kit's abstract SRAM model, so the SRAM
+figures are estimates and are given apart.
+
+The tables are generated by ``make power``.
+
+.. include:: power_table.rst
+
+Test
+----
+
+Every flop is a scan flop. scan_en selects the scan input of every flop and opens every clock
+gate. test_mode takes each synchronized reset straight from its port. Both are held at 0 in
+functional operation.
+
+=======  ========  ==========  ====================  =========================================
+mode     scan_en   test_mode   core_rst_n, presetn   clocks
+=======  ========  ==========  ====================  =========================================
+func     0         0           as the chip drives    clk_core 709 ps, pclk 10 ns, asynchronous
+shift    1         1           held at 1             both 10 ns, in phase
+=======  ========  ==========  ====================  =========================================
+
+The flops stand on eight chains, seven in clk_core and one in pclk. No chain mixes the two
+domains or ends on a synchronizer's first stage, and each scan output has a buffer at its pin.
+The table below is generated from the chain report of the placed design.
+
+.. include:: scan_chains.rst
+
+Shift was signed off at 10 ns on both clocks, with the 4.0 ns port budgets of the table in
+section Port timing. signoff-4 read setup in shift at +504.7 ps at SS. ``make scan-shift`` shifted
+a random pattern through all eight chains of the placed netlist of run reset-2 in 2,298 shifts
+at 10 ns, the longest chain plus 256 compared bits, and every chain passed.
+
+Limits of the sign-off
+----------------------
+
+The items below were not checked, or rest on estimates.
+
+* The SRAMs have typical timing views only. Every path into or out of an SRAM was timed on that
+  view with a 10% derate at each corner, so its slack is an estimate. This includes the hold
+  slack at the SRAM inputs, +10.4 ps at FF in run reset-2.
+* SRAM power rests on the kit's abstract SRAM model, and the drop analysis adds the
+  specification's SRAM figures. The power of the SRAMs and the drop figures are therefore
+  estimates.
+* The kit gives the SRAMs as abstracts only. The GDS holds them as empty cells, and the design
+  rule check of signoff-4 saw none of their shapes.
+* The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins
+  without device extraction, and took each SRAM as a black box with its LEF pins (signoff-2 and
+  signoff-4).
+* The kit has no antenna rules, so the antenna check did not apply (signoff-4). The abstract
+  carries no antenna data for the block's pins.
+* Only the static drop was analysed. Neither the dynamic drop nor current density was checked,
+  and the kit gives no current limits.
+* Power was analysed at TT only.
+* The clock tree figures at FF are to be filled from the final run.
+* No capture mode is constrained. The setting scan_en 0 with test_mode 1 was not timed, and no
+  test patterns or fault coverage were produced. The testbench's ``+test=test_mode`` run drives
+  traffic in that setting on the RTL.
+* The shift run used the placed netlist. The chains of the routed netlist were timed in the shift
+  mode but not simulated, and its equivalence check holds scan_en at 0.
+* The four-state reset run checks control outputs only, and ran on the RTL and the synthesized
+  netlist. By reasoning, not by a run, the committed configuration can stay unknown in a
+  four-state simulation when ``presetn`` ends before the first core reset after power-up. From a
+  two-state start it holds the reset values.
+* No run measured the distance between the port registers and their pins. The sign-off timed the
+  ports against their budgets and bounded the offset of the port registers' clock arrivals from
+  the mean.
+
+Pin positions
+-------------
+
+.. include:: pin_list.rst
