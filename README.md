@@ -53,13 +53,13 @@ activity, with the SRAM powers of the specification added for the IR analysis.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review table (`doc/`), bit-exact reference model
-(`model/`), RTL at full size with eight lanes (`rtl/`), the self-checking testbench with eleven
-runs (`tb/`), constraints for `func` and `shift` (`constraints/`), synthesis, floorplan, power
-grid, scan insertion with eight chains, clock tree, routing, ECO stage and GDS (`flow/`,
+Closed: specification, interface, review table and integration notes (`doc/`), bit-exact reference
+model (`model/`), RTL at full size with eight lanes (`rtl/`), the self-checking testbench with
+eleven runs (`tb/`), constraints for `func` and `shift` (`constraints/`), synthesis, floorplan,
+power grid, scan insertion with eight chains, clock tree, routing, ECO stage and GDS (`flow/`,
 `scripts/`), hand-off views (`make views`), equivalence of the synthesized and routed netlists to
-the RTL, the whole sign-off run, the scan shift run, the four-state reset run in three reset
-orders, the power ratios and the design metrics.
+the RTL, the whole sign-off run, the scan shift run, the four-state reset run in three reset orders,
+the power ratios and the design metrics.
 
 Open, with nothing listed in `signoff/pending`:
 
@@ -89,6 +89,7 @@ be a link to a cache folder.
 | `make synth`, `make place`, `make route`, `make layout` | the flow stage by stage |
 | `make metrics`, `make power`, `make reset-x`, `make scan-shift` | the project's own measurements and checks |
 | `make views` | the hand-off views: GDS, LEF, netlist, SPEF, both SDCs, Liberty at SS, TT and FF |
+| `make integration-tables LAYOUT_RUN=name` | the pin, feed point and scan chain tables of `doc/integration.rst`, from the layout of that run |
 | `make signoff` | rebuild to GDS, run the whole sign-off and then the project's own checks |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
