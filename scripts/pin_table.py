@@ -32,9 +32,8 @@ def natural_key(text):
 
 
 class Pin:
-    def __init__(self, name, net):
+    def __init__(self, name):
         self.name = name
-        self.net = net
         self.direction = ""
         self.use = "SIGNAL"
         self.ports = []
@@ -88,7 +87,7 @@ def parse_pin(statement):
     words = statement.replace("(", " ( ").replace(")", " ) ").split()
     if len(words) < 2 or words[0] != "-":
         fail(f"cannot read the pin statement '{statement.strip()[:60]}'")
-    pin = Pin(words[1].replace("\\", ""), "")
+    pin = Pin(words[1].replace("\\", ""))
     port = None
     index = 2
     while index < len(words):
@@ -97,7 +96,6 @@ def parse_pin(statement):
             key = words[index + 1]
             index += 2
             if key == "NET":
-                pin.net = words[index]
                 index += 1
             elif key == "DIRECTION":
                 pin.direction = words[index]
