@@ -11,7 +11,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci signoff
+.PHONY: release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci signoff
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -76,9 +76,17 @@ bench:
 ci: model-test synth equiv place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings bench
 
 # the whole sign-off run
+OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
+  reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails
+
 signoff: layout views
 	signoff run $(CONFIG) --out build/signoff
-	$(MAKE) --no-print-directory -k metrics power scan-shift scan-shift-fails reset-x
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# the release bars on the same build: nothing may be open
+release: layout views
+	signoff run $(CONFIG) --release --out build/signoff_release
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
 TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)
