@@ -217,12 +217,12 @@ $(FLOW_FINAL)/bse.gds: $(FLOW_ECO)/bse.def flow/route.mk
 	cp $(FLOW_RESULTS)/6_final.gds $@
 	-$(call FLOW_STAGE_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,1,$(FLOW_FINAL)/timing.txt)
 	-$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree.txt,1) > /dev/null
-	-CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
+	-CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(abspath $(FLOW_SDC)),$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
 
-# the clock limits on the final layout at SS, and the same report at FF
+# the clock limits on the final layout at SS, and the same report at FF, where the written constraints name SS cells
 clock-check: $(FLOW_FINAL)/bse.gds
 	$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree.txt,1) > /dev/null
-	CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
+	CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(abspath $(FLOW_SDC)),$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
 	grep -E '^corner|class' $(FLOW_FINAL)/clock_tree.txt
 
 # the check must fail once the insertion limit sits below the tree
