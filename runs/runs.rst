@@ -118,6 +118,51 @@ the design area with the macros, and utilization is over the core.
      - 0
      - 28,659
      - each reset ends both sides of the handshakes
+   * - closure-1
+     - GDS
+     - +14.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - not recorded
+     - chains by clock leaf, memory clocks a level up
+   * - closure-2
+     - GDS
+     - +12.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - not recorded
+     - no bound on leaf span
+   * - closure-3
+     - GDS
+     - +2.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - not recorded
+     - tree skew bound 40 ps
+   * - closure-4
+     - GDS
+     - +32.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - not recorded
+     - repair 20 ps above the period
+   * - closure-5
+     - GDS
+     - +24.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 28,260
+     - memory clock BUFx8, closure layout
 
 syn-lanes
 ---------
@@ -314,3 +359,149 @@ with 99.7% of lines and 99.1% of branches covered (``make bench``). The one new 
 uncovered was a COMMIT accepted in the pclk cycle in which the core hold is first seen. Setup
 lost 12 ps against ir-1, on a lane multiplier path as before. The cause was not looked into,
 since the sign-off run on d64fd1b read setup at +14.2 ps, 8 ps better than the flow.
+
+closure-1 to closure-5
+----------------------
+
+These runs close the layout on the frozen outline. The floorplan now takes the core and die of
+reset-2 as committed values (commit 5ff3043). On the netlist of commit a9c0240, which differs from
+reset-2 by the committed-copy change in ``bse_registers`` (73,641 cells against 72,931), the
+floorplan script wrote pin, macro and outline files byte-identical to those of reset-2, and the
+netlist fills 63.1% of the core. Each run below is a whole layout from that netlist, in 2 to 5
+minutes at 8 threads.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The clock report now gives the late arrival at SS by sink class and by tree level. On reset-2 the
+memory clock pins were the latest class, with the registers at most 342.5 ps:
+
+=======================  ====================  ====================
+class (late, SS, ps)     reset-2: min / max    closure-5: min / max
+=======================  ====================  ====================
+memory clock pins        327.0 / 345.9         274.8 / 302.8
+channel registers        308.5 / 342.5         278.9 / 317.1
+lane registers           301.2 / 333.8         286.9 / 324.5
+port registers           308.8 / 331.6         287.1 / 307.3
+store                    299.0 / 328.0         285.1 / 313.2
+sinr and selection       309.5 / 331.8         288.3 / 312.0
+=======================  ====================  ====================
+
+The cells above the latest sink of reset-2 were the clock root (74.3 ps), the fetch gate (128.2),
+four levels of the fetch tree (169.8, 220.6, 259.4, 299.4 ps) and the memory's own BUFx16f
+(342.3 ps). The post-tree hook had hung that buffer beside the leaf buffer of the nearest channel
+registers, so the memory had one stage more than its registers, and the BUFx16f driving the
+25 fF clock pin took 43 ps where a leaf buffer and its wire took 20 to 35. The memory buffer now
+hangs one level higher. A BUFx16f there made the memories the earliest sinks, 15 ps ahead of any
+register, and a BUFx8 brings them 12 ps later, still ahead of their channel registers. Their read
+and write paths have more than 80 ps of setup slack, and their inputs gain the lead for hold.
+
+The register tree was the other part. A bound of 25 um on the leaf span (closure-1), meant for a
+46 um leaf of six macro-control flops that came 40 ps after its branch, added a level to the
+tree and raised the mean insertion by 15 ps, so it was dropped. Without it (closure-2) the builder
+put a single-load BUFx8 ahead of the fetch gate to balance it against the other branches, and
+insertion reached 358.7 ps at 42.8 ps of skew. The builder's skew bound of 25 ps, set on route-2
+when the memories were late, forced such padding into every branch. At 40 ps (closure-3) the
+padding went and insertion fell by 50 ps. The skew measured over every sink stays under the 60 ps
+limit because the memories no longer lead by a whole stage.
+
+===========  ==========  =========  =========  ==========  ===============================
+run          max (ps)    mean       skew       memories    change
+===========  ==========  =========  =========  ==========  ===============================
+reset-2      345.9       319.4      46.9       latest      before
+closure-1    354.0       334.0      53.3       earliest    memory BUFx16f a level up,
+                                                           leaf span 25 um, chains
+closure-2    358.7       341.3      42.8       earliest    no leaf span bound
+closure-3    307.9       288.6      54.6       earliest    tree skew bound 40 ps
+closure-4    323.3       302.8      58.4       earliest    repair 20 ps above the period
+closure-5    324.5       303.0      49.6       lead 0-25   memory BUFx8
+===========  ==========  =========  =========  ==========  ===============================
+
+On closure-5 the clock report at FF reads 195.4 ps max, 182.6 ps mean and 30.3 ps of skew, and pclk
+202.6 ps max with 12.0 ps of skew at SS. The tree has two gating levels and eight cell levels below
+the port. The figures come from ``make clock-check`` (build/bse/final/clock_tree.txt and
+clock_tree_ff.txt). The tree builder's choices move the insertion by up to 20 ps between netlists
+that differ by a few hundred cells (reset-2 against closure-2 shows about that), so the 15 ps
+below the 340 ps design target is a margin against such changes, not a guarantee.
+
+Setup margin
+~~~~~~~~~~~~
+
+``scripts/report_paths.tcl`` lists the worst setup endpoints with the clock arrival at both ends,
+cell count, pin-box wire length and threshold voltages. On reset-2 the worst 20 were 15 lane
+multiplier paths (``b_q``, ``a_i`` to ``part_*_q``) and 3 reciprocal lookups, all between +6.5 and
++12.8 ps, with 15 to 21 cells, 22 to 65 um of wire and 6 to 17 SLVT cells each. That flat wall is
+where repair stops: it repaired to a margin of 0, so whichever path the netlist and placement left
+last set the figure, and the swing from +18.5 ps (ir-1) to +6.5 ps (reset-2) came from the new
+netlist, not from any path that the change touched. Repair now aims 20 ps above the period at
+every stage (15 ps in the ECO stage). On closure-5 the worst 20 lie between +24.6 and +36.9 ps:
+12 in the SINR multipliers (``multiplier_odd``, ``multiplier_even`` to ``odd_low``, ``even_high``),
+6 in the lanes' partial-product sums and the multiplier inputs, and one lane power path into the
+store. The lane paths start at +29.7 ps. SLVT rose from 10.8% to 16.9% of cells (limit 35%).
+
+On reset-2 the flow read +6.5 ps and the sign-off +14.2 ps. The flow's report loads the slow and
+fast corners in one session and extracts with the kit's single rule set, as the sign-off does; the
+comparison on closure-5 with the sign-off's own parasitics is in the signoff-5 record
+(runs/signoff.rst).
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers were counted by what they drive, following chains of hold buffers to their end
+pins. A scan input is timed in shift only, a memory input in both modes, and the rest in func.
+
+================================  =========  ===============  ===============
+class                             mode       reset-2          closure-5
+================================  =========  ===============  ===============
+scan QN to SI                     shift      6,506 (32.1)     1,779 (8.9)
+functional logic, then a register func       2,191 (11.7)     1,854 (9.9)
+functional D pin                  func       1,422 (7.4)      1,603 (8.6)
+logic shared with a scan input    both       624 (3.4)        48 (0.2)
+memory inputs                     both       382 (1.9)        176 (0.8)
+other                                        15 (0.1)         0
+total                                        11,140 (56.6)    5,460 (28.4)
+================================  =========  ===============  ===============
+
+Counts are cells named by hold repair, with their area in um^2 in brackets. Before repair on
+reset-2, 1,405 of the 15,811 direct QN to SI links missed hold at FF in shift, and 5,023 lay under
+the 10 ps repair margin. Every one of them crossed from one clock leaf to another, and none of the
+6,174 links inside a leaf did: two flops on one leaf see the same clock, and the 40 ps
+clock-to-output at FF covers the SI hold and the 8 ps uncertainty. The chains had been stitched by
+location at placement, before the tree existed, and 61% of the links crossed leaves. Once the tree
+is built, each chain is now reordered leaf by leaf (``scripts/scan_order.tcl``), which cut the
+crossings from 987 to 1,562 a core chain to 323 to 420 (9,770 to 2,695 over the eight chains), and
+the scan hold buffers by 73%.
+``make scan-shift`` passes on the final layout, 8 chains and 2,298 shifts. The placed cells fell
+from 91,551 to 86,216. The memory inputs lost half their buffers to the memory clock lead. The
+functional classes moved within noise, as the tree and the repair margin changed. The power ratios
+after the change are in the table of the closure record below.
+
+reset-3
+-------
+
+The four-state reset run now also checks, once both resets have ended in each order, the enable
+of every clock gate and the valid, busy, live and pending flags of every unit (227 signals in
+clk_core and 18 in pclk on the RTL, 2,380 and 18 on the netlist, where the enables of all 2,155
+inferred gates are included). ``make reset-x-r3-fails`` runs it on a copy of the RTL whose lane
+clock gates lose the reset term, the surviving mutant of review finding R3, and passes only when
+every order misses on a lane signal. It does (184, 166 and 148 miss lines in the three orders).
+
+The first netlist run missed in apb_first: ``config_reload`` was unknown from 340 to 420 ns and
+the enable of the committed copy's gate at 410 ns, left by a configuration handshake that pclk had
+run against a core not yet reset. The committed copy now follows the editable registers while
+``presetn`` is applied, so the reset owes no reload (commit 8245cb2, the RTL's second change after
+the freeze, with this run as its reason).
+
+=====================  ===========================  ===========================
+order                  before 8245cb2 (netlist)     after (RTL and netlist)
+=====================  ===========================  ===========================
+together               pass                         pass
+core_first             pass                         pass
+apb_first              miss, config_reload          pass
+lane gate mutant       not shown by any run         misses in all three orders
+=====================  ===========================  ===========================
+
+The figures come from ``make reset-x``, ``make reset-x-fails`` and ``make reset-x-r3-fails`` on
+commit a9c0240 and its synthesized netlist. The bench passed on 8245cb2 (``signoff run --only
+lock,design,bench``, 15 of 15 runs). The sign-off mutant check was not rerun for this record; its
+figures are those of the whole runs in runs/signoff.rst.
