@@ -11,7 +11,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci signoff
+.PHONY: release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci ci-flow signoff
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -69,11 +69,21 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # testbench on the RTL
+BENCH_CORES ?= 6
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+	signoff run $(CONFIG) -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # what CI runs on every landing
-ci: model-test synth equiv place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings bench
+# the bench needs no layout, so it runs beside the flow, which keeps its own order; the equivalence of the routed
+# netlist stands for that of the synthesized one
+CI_FLOW = synth place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings
+
+ci: model-test
+	$(MAKE) --no-print-directory -j 2 ci-flow bench
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 $(CI_FLOW)
 
 # the whole sign-off run
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \

@@ -84,7 +84,7 @@ be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, synthesis, equivalence, the flow to GDS, early sign-off, layout check, crossings and the bench |
+| `make ci` | the test command: model self-test, then the bench beside synthesis, the flow to GDS, early sign-off, layout check, crossings and the equivalence of the routed netlist |
 | `make bench` | lock, design, the eleven bench runs, coverage and mutants in the sign-off command |
 | `make synth`, `make place`, `make route`, `make layout` | the flow stage by stage |
 | `make metrics`, `make power`, `make reset-x`, `make scan-shift` | the project's own measurements and checks |
