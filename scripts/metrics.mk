@@ -95,6 +95,12 @@ $(POWER_DIR)/%.json: $(POWER_DIR)/%.saif $(POWER_SDC) $(POWER_SPEF) scripts/powe
 	  --sdc $(POWER_SDC) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(POWER_LIBERTY) \
 	  --cycles $(POWER_SLOT_CYCLES) --period-ps $(POWER_PERIOD_PS) --threads 1 --out $@
 
+# unit of every cell, and the registers that each port meets
+POWER_UNITS = $(POWER_DIR)/units.tsv
+
+$(POWER_UNITS): $(POWER_DIR)/bse.v scripts/unit_map.py scripts/design_metrics.py
+	$(PYTHON) scripts/unit_map.py --netlist $(POWER_DIR)/bse.v $(POWER_LIBERTY) --out $@ --ports $(POWER_DIR)/ports.tsv
+
 POWER_RESULTS = $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).json)
 POWER_CHECK = $(PYTHON) scripts/power_ratios.py check \
   $(foreach workload,$(POWER_WORKLOADS),--$(workload) $(POWER_DIR)/$(workload).json) \
