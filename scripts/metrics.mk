@@ -107,14 +107,20 @@ POWER_CHECK = $(PYTHON) scripts/power_ratios.py check \
   $(foreach workload,$(POWER_WORKLOADS),--log $(POWER_DIR)/$(workload).bench.log) \
   --slot-cycles $(POWER_SLOT_CYCLES)
 
-power: $(POWER_RESULTS)
-	$(POWER_CHECK) --out $(POWER_DIR)/ratios.txt
+# the run named in the table captions, such as "the final layout of commit 1234abc"
+POWER_RUN ?= the final layout in $(METRICS_LAYOUT)
 
-# the check must fail once the limits sit below the measured ratios
-power-fails: $(POWER_RESULTS)
-	! $(POWER_CHECK) --idle-limit 0.01 --quarter-limit 0.01 > $(POWER_DIR)/fails.txt
+power: $(POWER_RESULTS) $(POWER_UNITS)
+	$(POWER_CHECK) --units $(POWER_UNITS) --run "$(POWER_RUN)" --out $(POWER_DIR)/power.txt --rst $(POWER_DIR)/power.rst
+
+# the check must fail once the limits sit below the measured ratios, and on a cell without a unit
+power-fails: $(POWER_RESULTS) $(POWER_UNITS)
+	! $(POWER_CHECK) --units $(POWER_UNITS) --idle-limit 0.01 --quarter-limit 0.01 > $(POWER_DIR)/fails.txt
 	grep -q 'power_ratio_idle .* FAIL' $(POWER_DIR)/fails.txt
 	grep -q 'power_ratio_quarter .* FAIL' $(POWER_DIR)/fails.txt
+	sed -e '/\tlane 3\t/d' $(POWER_UNITS) > $(POWER_DIR)/units_without_lane_3.tsv
+	! $(POWER_CHECK) --units $(POWER_DIR)/units_without_lane_3.tsv > $(POWER_DIR)/fails_units.txt
+	grep -q 'power: FAIL .* instances of .* are missing from .*units_without_lane_3.tsv' $(POWER_DIR)/fails_units.txt
 
 METRICS_CHECK = $(PYTHON) scripts/design_metrics.py $(foreach lib,$(METRICS_TT_LIBS) $(METRICS_MACRO_LIBS),--liberty $(lib)) \
   $(foreach lef,$(METRICS_LEFS),--lef $(lef))
@@ -135,3 +141,4 @@ metrics-fails: $(METRICS_NETLIST) $(METRICS_DEF) $(METRICS_START_DEF) $(METRICS_
 	! $(METRICS_CHECK) --netlist $(METRICS_NETLIST) --start-def $(METRICS_START_DEF) \
 	  --synth-netlist $(METRICS_SYNTH_NETLIST) --utilization 0.55 > $(METRICS_DIR)/fails_utilization.txt
 	grep -q '^start_utilization .* FAIL' $(METRICS_DIR)/fails_utilization.txt
+

@@ -154,6 +154,7 @@ read_sdc {sdc}
 read_saif -scope {scope} {saif}
 report_activity_annotation > {annotation}
 report_power -digits 6 > {report}
+report_power -instances [get_cells *] -digits 6 > {instances}
 """
 
 
@@ -296,7 +297,8 @@ def analyze(arguments):
     script = ANALYSIS.format(
         liberty="\n".join("read_liberty %s" % path for path in arguments.liberty),
         netlist=arguments.netlist, sdc=arguments.sdc, spef=spef, scope=arguments.scope,
-        saif=saif, annotation=stem + ".annotation.txt", report=stem + ".report.txt")
+        saif=saif, annotation=stem + ".annotation.txt", report=stem + ".report.txt",
+        instances=stem + ".instances.txt")
     with open(stem + ".tcl", "w") as out:
         out.write(script)
         out.write("exit\n")
@@ -310,12 +312,15 @@ def analyze(arguments):
     if share < ANNOTATED_MIN:
         fail("%.1f%% of the pins have activity from %s, limit %.0f%%" % (100 * share, arguments.saif,
                                                                            100 * ANNOTATED_MIN))
-    cell_w = groups["total"]["total_w"] - groups["macro"]["total_w"] - groups["pad"]["total_w"]
+    cell = {kind: 1000 * (groups["total"][kind + "_w"] - groups["macro"][kind + "_w"] - groups["pad"][kind + "_w"])
+            for kind in ("internal", "switching", "leakage", "total")}
     figures = {
         "workload": arguments.workload, "netlist": arguments.netlist, "saif": arguments.saif,
         "spef": arguments.spef or None, "annotated_share": share,
-        "cell_mw": 1000 * cell_w, "macro_mw": 1000 * groups["macro"]["total_w"],
-        "cell_leakage_mw": 1000 * (groups["total"]["leakage_w"] - groups["macro"]["leakage_w"]),
+        "cell_mw": cell["total"], "macro_mw": 1000 * groups["macro"]["total_w"],
+        "cell_internal_mw": cell["internal"], "cell_switching_mw": cell["switching"],
+        "cell_leakage_mw": cell["leakage"],
+        "instances": stem + ".instances.txt",
         "clock_mw": 1000 * groups["clock"]["total_w"],
         "sequential_mw": 1000 * groups["sequential"]["total_w"],
         "combinational_mw": 1000 * groups["combinational"]["total_w"],
@@ -342,6 +347,102 @@ def bench_passed(log):
     return int(match.group(1)), int(match.group(2)), int(match.group(3))
 
 
+# power by unit from the instance report of the full-load analysis
+
+UNIT_GROUPS = [
+    ("lanes", [("lane %d" % lane, ["lane %d" % lane]) for lane in range(8)]),
+    ("channels and SRAM access", [("fetch and channels", ["fetch"]), ("store memory ports", ["store memory"])]),
+    ("store, rounding and descriptors", [("", ["store"])]),
+    ("SINR and selection", [("SINR estimator and reciprocal", ["sinr"]), ("selection", ["selection"])]),
+    ("ingest", [("", ["ingest"])]),
+    ("writer", [("", ["writer"])]),
+    ("registers and APB", [("", ["registers"])]),
+    ("clock tree", [("", ["clock"])]),
+    ("other", [("reset synchronizers", ["reset"]), ("scan enable and test inputs", ["test"]),
+               ("no unit", ["none"])]),
+]
+
+
+def instance_power(path):
+    if not os.path.exists(path):
+        fail("missing %s" % path)
+    powers = {}
+    table = False
+    for line in open(path):
+        text = line.strip()
+        if not table:
+            table = text.startswith("---")
+            continue
+        if not text:
+            continue
+        fields = text.split(None, 4)
+        if len(fields) != 5 or not all(re.match(r"-?\d+(\.\d*)?(e[-+]?\d+)?$", field) for field in fields[:4]):
+            fail("unparsed line in %s: %s" % (path, text))
+        powers[re.sub(r"\\(.)", r"\1", fields[4])] = [1000 * float(field) for field in fields[:4]]
+    if not powers:
+        fail("no instance lines in %s" % path)
+    return powers
+
+
+def unit_split(figures, units_path):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from unit_map import UNITS, read_map
+
+    covered = sorted(unit for _, parts in UNIT_GROUPS for _, members in parts for unit in members)
+    if covered != sorted(UNITS):
+        fail("the report groups do not cover the units exactly once")
+    units = read_map(units_path)
+    powers = instance_power(figures["instances"])
+    for names, where, other in ((set(powers) - set(units), units_path, figures["instances"]),
+                                (set(units) - set(powers), figures["instances"], units_path)):
+        if names:
+            fail("%d instances of %s are missing from %s, such as %s"
+                 % (len(names), other, where, " ".join(sorted(names)[:3])))
+
+    sums = {unit: [0.0] * 4 for unit in UNITS}
+    macros = [0.0] * 4
+    macro_count = 0
+    for name, values in powers.items():
+        master, unit, _ = units[name]
+        if master.startswith("fakeram"):
+            target = macros
+            macro_count += 1
+        else:
+            target = sums[unit]
+        for index, value in enumerate(values):
+            target[index] += value
+
+    # the instances must add up to the analysis' own totals
+    total = sum(values[3] for values in sums.values())
+    for label, found, expected in (("standard cells", total, figures["cell_mw"]),
+                                   ("memories", macros[3], figures["macro_mw"])):
+        if abs(found - expected) > 0.001 * abs(expected) + 0.001:
+            fail("the instances' %s power adds up to %.4f mW, the analysis gives %.4f mW"
+                 % (label, found, expected))
+    return sums, macros, macro_count, total
+
+
+def unit_rows(sums):
+    rows = []
+    for group, parts in UNIT_GROUPS:
+        members = [unit for _, units in parts for unit in units]
+        rows.append((group, "", [sum(sums[unit][index] for unit in members) for index in range(4)]))
+        if len(parts) > 1:
+            for part, units in parts:
+                rows.append(("", part, [sum(sums[unit][index] for unit in units) for index in range(4)]))
+    return rows
+
+
+def rst_table(caption, header, rows):
+    lines = [".. list-table:: %s" % caption, "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append("   * - %s" % row[0] if row[0] else "   * -")
+        lines.extend("     - %s" % cell if cell else "     -" for cell in row[1:])
+    return lines
+
+
+# ratios and tables
+
 def check(arguments):
     figures = {}
     for workload in WORKLOADS:
@@ -349,6 +450,9 @@ def check(arguments):
         if not os.path.exists(path):
             fail("missing %s" % path)
         figures[workload] = json.load(open(path))
+        for key in ("cell_internal_mw", "cell_switching_mw", "instances"):
+            if key not in figures[workload]:
+                fail("no %s in %s, written by an older analysis" % (key, path))
     runs = {}
     for workload, log in zip(WORKLOADS, arguments.log):
         runs[workload] = bench_passed(log)
@@ -368,17 +472,47 @@ def check(arguments):
         "idle": (figures["idle"]["cell_mw"] / full, arguments.idle_limit),
         "quarter": (figures["quarter"]["cell_mw"] / full, arguments.quarter_limit),
     }
+    sums, macros, macro_count, total = unit_split(figures["full"], arguments.units)
 
-    lines = ["| workload | subbands | busy cycles | cells mW | memories mW (estimate) | share of full |",
-             "|---|---|---|---|---|---|"]
+    workload_header = ["workload", "subbands", "busy cycles", "internal", "switching", "leakage", "total",
+                       "of full"]
+    workload_rows = []
     for workload in WORKLOADS:
         subbands, busy, slot = runs[workload]
-        lines.append("| %s | %d | %s | %.3f | %.3f | %.1f%% |" % (
-            workload, subbands, busy if subbands else "-", figures[workload]["cell_mw"],
-            figures[workload]["macro_mw"], 100 * figures[workload]["cell_mw"] / full))
+        power = figures[workload]
+        workload_rows.append([workload, "%d" % subbands, "%d" % busy if subbands else ""]
+                             + ["%.3f" % power["cell_%s_mw" % kind] for kind in ("internal", "switching", "leakage")]
+                             + ["%.3f" % power["cell_mw"], "%.1f%%" % (100 * power["cell_mw"] / full)])
+    memories = ", ".join("%s %.3f" % (workload, figures[workload]["macro_mw"]) for workload in WORKLOADS)
+
+    unit_header = ["unit", "part", "internal", "switching", "leakage", "total", "share"]
+    rows = [[group, part] + ["%.3f" % value for value in values] + ["%.1f%%" % (100 * values[3] / total)]
+            for group, part, values in unit_rows(sums)]
+    rows.append(["standard cells", ""] + ["%.3f" % figures["full"]["cell_%s_mw" % kind]
+                                          for kind in ("internal", "switching", "leakage")]
+                + ["%.3f" % full, "100.0%"])
+    rows.append(["SRAM macros (%d), estimate" % macro_count, "not in the total"]
+                + ["%.3f" % value for value in macros] + [""])
+
+    lines = ["standard-cell power at TT, mW, slot of %d cycles" % arguments.slot_cycles, ""]
+    widths = [max(len(row[index]) for row in [workload_header] + workload_rows) for index in range(8)]
+    for row in [workload_header] + workload_rows:
+        lines.append("  ".join(cell.ljust(widths[0]) if index == 0 else cell.rjust(widths[index])
+                               for index, cell in enumerate(row)))
     lines.append("")
-    lines.append("netlist %s, spef %s, slot %d cycles" % (figures["full"]["netlist"], figures["full"]["spef"],
-                                                          arguments.slot_cycles))
+    lines.append("SRAM macros, estimate from the kit's typical-only views, not in the totals: %s mW" % memories)
+    lines.append("")
+    lines.append("full load by unit, mW")
+    lines.append("")
+    labels = [row[0] or "  " + row[1] for row in rows[:-2]] + [rows[-2][0], rows[-1][0] + ", " + rows[-1][1]]
+    width = max(len(label) for label in labels)
+    for label, row in zip(["unit"] + labels, [unit_header] + rows):
+        lines.append("%s  %s" % (label.ljust(width), "  ".join(cell.rjust(9) for cell in row[2:])))
+    lines.append("")
+    lines.append("clock tree traced by net %.3f mW, clock group of the analysis %.3f mW"
+                 % (sums["clock"][3], figures["full"]["clock_mw"]))
+    lines.append("netlist %s, spef %s, units %s" % (figures["full"]["netlist"], figures["full"]["spef"],
+                                                     arguments.units))
     failed = False
     for name, (ratio, limit) in ratios.items():
         verdict = "pass" if ratio <= limit else "FAIL"
@@ -389,6 +523,18 @@ def check(arguments):
     if arguments.out:
         with open(arguments.out, "w") as out:
             out.write(text)
+
+    if arguments.rst:
+        source = "make power on %s" % arguments.run
+        document = rst_table("Standard-cell power at TT in mW by workload, from %s" % source,
+                             workload_header, workload_rows)
+        document += ["", "SRAM power is an estimate from the kit's typical-only SRAM views and is not "
+                     "counted above: %s mW." % memories, ""]
+        document += rst_table("Standard-cell power at TT in mW by unit at full load, from %s" % source,
+                              unit_header, rows)
+        with open(arguments.rst, "w") as out:
+            out.write("\n".join(document) + "\n")
+
     if failed:
         print("power: FAIL a ratio misses its limit")
         sys.exit(1)
@@ -429,7 +575,10 @@ def main():
     command.add_argument("--slot-cycles", type=int, default=705000)
     command.add_argument("--idle-limit", type=float, default=IDLE_LIMIT)
     command.add_argument("--quarter-limit", type=float, default=QUARTER_LIMIT)
+    command.add_argument("--units", required=True, help="unit of every instance, from unit_map.py")
+    command.add_argument("--run", default="the final layout")
     command.add_argument("--out")
+    command.add_argument("--rst")
 
     arguments = parser.parse_args()
     if arguments.command == "check" and len(arguments.log) != 3:

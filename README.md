@@ -51,6 +51,16 @@ full load) rests on the kit's abstract SRAM model and is an estimate, reported a
 counted in the ratios. The sign-off power figure of 126.4 mW is the workload run alone at full
 activity, with the SRAM powers of the specification added for the IR analysis.
 
+`make power` also splits the full-load standard-cell power by unit. It writes both tables to
+`build/power/power.txt` and, for a document to pull in with `.. include::`, to
+`build/power/power.rst`. Registers keep their RTL names and are grouped by them. Clock buffers and
+clock gates are found by tracing the clock nets from `clk_core` and `pclk`. Every other cell goes
+with the one unit that its fan-out reaches, and logic that feeds several units, such as the
+repeaters of the broadcast bus, with the unit that drives it. The store's memory ports (its write
+registers, read bank selects and the logic in front of the memory pins) count with the channels as
+SRAM access. `build/power/units.tsv` holds the unit of every cell. From a new layout `make power`
+takes about 20 minutes, most of it in the three gate-level simulations.
+
 ## What is closed and what is open
 
 Closed: specification, interface and review table (`doc/`), bit-exact reference model
