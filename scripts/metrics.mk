@@ -36,7 +36,7 @@ POWER_CASES = tests/cases/power
 POWER_BENCH = $(POWER_DIR)/sim/Vbse_power_tb
 POWER_LIBERTY = $(foreach lib,$(METRICS_TT_LIBS) $(METRICS_MACRO_LIBS),--liberty $(lib))
 
-.PHONY: power power-fails power-cases metrics metrics-fails
+.PHONY: power power-fails power-cases metrics metrics-fails unit-picture
 
 # workload stimulus and the reference model's results
 power-cases:
@@ -142,3 +142,9 @@ metrics-fails: $(METRICS_NETLIST) $(METRICS_DEF) $(METRICS_START_DEF) $(METRICS_
 	  --synth-netlist $(METRICS_SYNTH_NETLIST) --utilization 0.55 > $(METRICS_DIR)/fails_utilization.txt
 	grep -q '^start_utilization .* FAIL' $(METRICS_DIR)/fails_utilization.txt
 
+# placed cells coloured by unit, for the floorplan section of the specification
+UNIT_PICTURE ?= doc/images/bse_units.png
+
+unit-picture: $(POWER_UNITS) $(METRICS_DEF) scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py --def $(METRICS_DEF) --units $(POWER_UNITS) --ports $(POWER_DIR)/ports.tsv \
+	  $(foreach lef,$(METRICS_LEFS),--lef $(lef)) --out $(UNIT_PICTURE) --summary $(POWER_DIR)/unit_placement.txt
