@@ -58,8 +58,9 @@ clock gates are found by tracing the clock nets from `clk_core` and `pclk`. Ever
 with the one unit that its fan-out reaches, and logic that feeds several units, such as the
 repeaters of the broadcast bus, with the unit that drives it. The store's memory ports (its write
 registers, read bank selects and the logic in front of the memory pins) count with the channels as
-SRAM access. `build/power/units.tsv` holds the unit of every cell. From a new layout `make power`
-takes about 20 minutes, most of it in the three gate-level simulations.
+SRAM access. `build/power/units.tsv` holds the unit of every cell, and `make unit-picture` draws
+the placed cells by unit into `doc/images/bse_units.png`. From a new layout `make power` takes
+about 20 minutes, most of it in the three gate-level simulations.
 
 ## What is closed and what is open
 
@@ -97,7 +98,7 @@ be a link to a cache folder.
 | `make ci` | the test command: model self-test, synthesis, equivalence, the flow to GDS, early sign-off, layout check, crossings and the bench |
 | `make bench` | lock, design, the eleven bench runs, coverage and mutants in the sign-off command |
 | `make synth`, `make place`, `make route`, `make layout` | the flow stage by stage |
-| `make metrics`, `make power`, `make reset-x`, `make scan-shift` | the project's own measurements and checks |
+| `make metrics`, `make power`, `make reset-x`, `make scan-shift`, `make unit-picture` | the project's own measurements, checks and the picture by unit |
 | `make views` | the hand-off views: GDS, LEF, netlist, SPEF, both SDCs, Liberty at SS, TT and FF |
 | `make signoff` | rebuild to GDS, run the whole sign-off and then the project's own checks |
 
