@@ -51,6 +51,17 @@ full load) rests on the kit's abstract SRAM model and is an estimate, reported a
 counted in the ratios. The sign-off power figure of 126.4 mW is the workload run alone at full
 activity, with the SRAM powers of the specification added for the IR analysis.
 
+`make power` also splits the full-load standard-cell power by unit. It writes both tables to
+`build/power/power.txt` and, for a document to pull in with `.. include::`, to
+`build/power/power.rst`. Registers keep their RTL names and are grouped by them. Clock buffers and
+clock gates are found by tracing the clock nets from `clk_core` and `pclk`. Every other cell goes
+with the one unit that its fan-out reaches, and logic that feeds several units, such as the
+repeaters of the broadcast bus, with the unit that drives it. The store's memory ports (its write
+registers, read bank selects and the logic in front of the memory pins) count with the channels as
+SRAM access. `build/power/units.tsv` holds the unit of every cell, and `make unit-picture` draws
+the placed cells by unit into `doc/images/bse_units.png`. From a new layout `make power` takes
+about 20 minutes, most of it in the three gate-level simulations.
+
 ## What is closed and what is open
 
 Closed: specification, interface, review table and integration notes (`doc/`), bit-exact reference
@@ -87,10 +98,11 @@ be a link to a cache folder.
 | `make ci` | the test command: model self-test, then the bench beside synthesis, the flow to GDS, early sign-off, layout check, crossings and the equivalence of the routed netlist |
 | `make bench` | lock, design, the eleven bench runs, coverage and mutants in the sign-off command |
 | `make synth`, `make place`, `make route`, `make layout` | the flow stage by stage |
-| `make metrics`, `make power`, `make reset-x`, `make scan-shift` | the project's own measurements and checks |
+| `make metrics`, `make power`, `make reset-x`, `make scan-shift`, `make clock-check`, `make unit-picture` | the project's own measurements, checks and the picture by unit |
 | `make views` | the hand-off views of `doc/views.rst`: GDS, LEF, netlists, SPEF, both SDCs, Liberty at SS, TT and FF, database |
 | `make views-check` | the views against the layout, the floorplan, the port budgets and the RTL (`make views-check-fails` shows it failing) |
 | `make integration-tables LAYOUT_RUN=name` | the pin, feed point and scan chain tables of `doc/integration.rst`, from the layout of that run |
 | `make signoff` | rebuild to GDS and the views, run the whole sign-off and then the project's own checks |
+| `make release` | the same with the sign-off's release bars |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
