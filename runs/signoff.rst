@@ -131,3 +131,62 @@ core, die                                 245.8 x 164.2 um, 250.1 x 168.5 um
 
 The notes of signoff-2 on the SRAM views, LVS and antennas hold here too. The project's own
 checks on the same layout are listed in the README, and all of them pass.
+
+signoff-5: closure-5 layout, commit f2e6cfd
+-------------------------------------------
+
+The layout is that of run closure-5 (chains reordered by clock leaf, memory clocks one level up,
+tree skew bound 40 ps, repair 20 ps above the period) on the RTL with the committed-copy change.
+The committed views had been rebuilt from it. The command was run with ``-j 8 --record`` and took
+61 minutes::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  crossings    12 of 12 items passed, 172 s
+    PASS  equiv        6 of 6 items passed, 858 s
+    PASS  slack        36 of 36 items passed, 1092 s
+    PASS  clocks       16 of 16 items passed, 2574 s
+    PASS  bench        15 of 15 items passed, 2786 s
+    PASS  ir           2 of 2 items passed, 3049 s
+    PASS  gatesim      22 of 22 items passed, 3538 s
+    PASS  drc          3 of 3 items passed, 3560 s
+    PASS  mutants      2 of 2 items passed, 3652 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+========================================  =========================================================
+item                                      result
+========================================  =========================================================
+setup, func, SS                           +32.5 ps, u_select.u_sinr.multiplier_odd[7] to odd_low[32]
+setup, func, TT and FF                    +141.6 ps and +195.1 ps
+setup, shift, SS                          +491.6 ps
+hold, func and shift, FF                  +7.7 ps, u_store.corr_wr_data_q[25] to a correlation
+                                          memory's wd_in[25]
+hold, func and shift, SS and TT           +22.9 ps and +15.9 ps
+clk_core latency at SS, skew              282.3 ps mean over the registers, 41.1 ps
+port register skew, clk_core at SS        14.7 ps against 35.5 ps
+clock slew                                43.4 ps against 60 ps
+static IR drop                            VDD 2.05% (14.3 mV), VSS 1.97% (13.8 mV) against 3%
+workload power at TT                      124.7 mW, of which 69.9 mW in the macros
+DRC                                       258 rules, 0 violations
+coverage                                  99.8% of lines, 99.3% of branches
+mutants                                   28 of 30 over all modules, 19 of 20 in control logic
+goals                                     subband interval 20 cycles over 34816/8 (at most
+                                          400), die 42,142 um^2 (at most 42,150)
+rebuilt views                             LEF, SS and FF Liberty equal to a fresh make views
+synthesized cells, placed cells           73,629 and 86,216
+core, die                                 245.8 x 164.2 um, 250.1 x 168.5 um
+========================================  =========================================================
+
+Against signoff-4, setup rose from +14.2 to +32.5 ps, with the repair margin, and the worst path
+moved from a lane multiplier to the SINR estimator's odd multiplier. Hold at FF is set by a
+correlation memory input, which the memory clock lead did not reach at that memory. The placed
+cells fell by 5,335 with the scan hold buffers.
+
+The flow's own report on the same layout read +24.6 ps. ``scripts/report_paths.tcl`` on the same
+database with one corner loaded gave +24.6 ps with the flow's extraction and +31.8 ps with the
+sign-off's SS parasitics (build/signoff/parasitics/SS.spef). Over the 92,396 nets that both
+extractions hold, the sign-off's net capacitance is 8.4% lower (median ratio 0.917) and its
+resistance 2% higher, from the same rule file. The difference between the timers lies in those
+parasitics, not in corners, derates or the SRAM views, which both take from the same constraints
+and libraries.
