@@ -89,13 +89,15 @@ ci-flow:
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails
 
+SIGNOFF_CORES ?= 8
+
 signoff: layout views
-	signoff run $(CONFIG) --out build/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # the release bars on the same build: nothing may be open
 release: layout views
-	signoff run $(CONFIG) --release --out build/signoff_release
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff_release
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
