@@ -111,7 +111,7 @@ pin-table:
 	  --table doc/pin_table.rst --list doc/pin_list.rst --config $(CONFIG) --feed doc/feed_points.rst
 
 chain-table:
-	$(PYTHON) scripts/chain_table.py --chains $(TABLE_BUILD)/place/scan_chains.txt --run "$(LAYOUT_RUN)" \
+	$(PYTHON) scripts/chain_table.py --chains $(TABLE_BUILD)/cts/scan_chains.txt --run "$(LAYOUT_RUN)" \
 	  --out doc/scan_chains.rst
 
 integration-tables: pin-table chain-table

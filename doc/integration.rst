@@ -3,12 +3,13 @@ Tilefish-BSE integration
 
 ``bse`` is the beam SINR estimator of Tilefish-BSE, a flat hard macro in ASAP7. Its datapath and
 both AXI4-Stream ports run on clk_core at 709 ps (1.41 GHz), and its APB port on pclk at 10 ns.
-It holds 91,551 placed cells and twelve SRAM macros (signoff-4). The layout of run reset-2 passed
-the whole sign-off run signoff-4 in both modes at every corner. The function, ports and registers
+It holds 86,216 placed cells and twelve SRAM macros (signoff-5). The layout of run closure-5
+passed the whole sign-off run signoff-5 in both modes at every corner. The function, ports and registers
 are specified in the documents Tilefish-BSE specification and Tilefish-BSE interface. The runs
 named here are recorded in the documents Tilefish-BSE runs and Sign-off runs.
 
-The chip receives the views below, which ``make views`` writes from the final layout.
+The chip receives the views below, which ``make views`` writes from the final layout. The document
+Tilefish-BSE hand-off views describes them and their check.
 
 ===================  ================================  ============================================
 view                 files                             contents
@@ -27,7 +28,7 @@ timing models        ``bse_SS.lib``, ``bse_TT.lib``,   one corner each, written 
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle and has been frozen since RTL freeze. Standard cells and SRAMs lie
+The outline is a 3:2 rectangle, frozen at the core and die of run reset-2 (commit 5ff3043). Standard cells and SRAMs lie
 in the core, inside a margin on every side. The estimate stream has its pins on the west edge,
 the result stream on the east edge, and APB, the clocks, resets, scan and test ports on the north
 edge. The south edge has no pins, because the row of estimate SRAMs stands on the core's south
@@ -79,31 +80,35 @@ between early and late, and leaves the SRAMs out. The port budgets count from th
 ===================================================  ==========  ==========  ========  ==========
 figure at SS                                         clk_core    pclk        limit     run
 ===================================================  ==========  ==========  ========  ==========
-insertion delay, latest sink (flow)                  345.9 ps    236.7 ps    380 ps    reset-2
-insertion delay, mean over all sinks (flow)          319.4 ps    232.6 ps              reset-2
-insertion delay, earliest sink (flow)                299.0 ps    220.4 ps              reset-2
-skew over all sinks (flow)                           46.9 ps     16.2 ps     60 ps     reset-2
-insertion delay, mean over the registers (sign-off)  295.4 ps    not given             signoff-4
-skew over the registers (sign-off)                   42.0 ps     not given   60 ps     signoff-4
-largest offset of a port register from that mean     13.8 ps     not given   35.5 ps   signoff-4
-levels of clock gating                               2           1           2         reset-2
+insertion delay, latest sink (flow)                  324.5 ps    202.6 ps    380 ps    closure-5
+insertion delay, mean over all sinks (flow)          303.0 ps    198.2 ps              closure-5
+insertion delay, earliest sink (flow)                274.8 ps    190.6 ps              closure-5
+skew over all sinks (flow)                           49.6 ps     12.0 ps     60 ps     closure-5
+insertion delay, mean over the registers (sign-off)  282.3 ps    182.9 ps              signoff-5
+skew over the registers (sign-off)                   41.1 ps     not given   60 ps     signoff-5
+largest offset of a port register from that mean     14.7 ps     4.8 ps      35.5 ps   signoff-5
+levels of clock gating                               2           1           2         closure-5
 ===================================================  ==========  ==========  ========  ==========
 
-The flow's clock report (``scripts/clock_skew.tcl``) reads the slow libraries alone, so it gives
-no figure at FF. Those figures are to be filled from the final run.
+The design target of the specification for the clk_core insertion delay is 340 ps. The SRAM
+clock pins are clocked up to about 25 ps ahead of their channel registers, and they are the
+earliest sinks. At FF the flow's clock report (``make clock-check``) and the sign-off read:
 
-========================================  ===================================
-figure at FF                              value
-========================================  ===================================
-clk_core insertion delay and skew         to be filled from the final run
-pclk insertion delay and skew             to be filled from the final run
-========================================  ===================================
+===================================================  ==========  ==========  ==========
+figure at FF                                         clk_core    pclk        run
+===================================================  ==========  ==========  ==========
+insertion delay, latest sink (flow)                  195.4 ps    127.9 ps    closure-5
+insertion delay, mean over all sinks (flow)          182.6 ps    123.3 ps    closure-5
+skew over all sinks (flow)                           30.3 ps     11.5 ps     closure-5
+insertion delay, mean over the registers (sign-off)  171.3 ps    114.6 ps    signoff-5
+largest offset of a port register from that mean     8.6 ps      4.7 ps      signoff-5
+===================================================  ==========  ==========  ==========
 
 The specification caps clk_core insertion delay at 380 ps at SS, and the block's neighbours can
 be balanced to that cap. The port budgets count from the mean arrival at the block's registers,
-however, which was 295.4 ps at SS (signoff-4). A chip register that sees clk_core later than that
+however, which was 282.3 ps at SS (signoff-5). A chip register that sees clk_core later than that
 mean loses the difference from the input budget and from the hold margin of the block's outputs,
-and gains it on the output budget. At 380 ps the difference is 84.6 ps at SS. The timing models
+and gains it on the output budget. At 380 ps the difference is 97.7 ps at SS. The timing models
 carry the block's own latency at each corner.
 
 Port timing
@@ -131,20 +136,24 @@ scan_out[7]                                                 pclk      out       
 every port but the clocks, resets, scan_en and test_mode    both      in and out  4.0 ns      shift
 ==========================================================  ========  ==========  ==========  ======
 
-Every stream and APB port meets a register next to its pin, and the registers at the ports lie
-within 13.8 ps of the mean clock arrival (signoff-4). The budgets were signed off in signoff-4
-with every input driven by a BUFx2_ASAP7_75t_R, the clocks by a BUFx4_ASAP7_75t_R and 4 fF on
-every output. That run read setup at +14.2 ps at SS in the functional mode and hold at +7.4 ps at
-FF in both modes.
+Every stream and APB port meets a register, and the registers at the ports lie within 14.7 ps
+of the mean clock arrival (signoff-5). Not every one of those registers stands next to its pin:
+the placer put the ``est_tuser``, ``est_tvalid`` and ``est_tready`` registers 119 to 155 um from
+their pins and the APB registers 58 to 71 um on average from theirs (specification, section
+Floorplan, run closure-5), so
+the wire to them lies inside the block's share of the budget. The budgets were signed off in
+signoff-5 with every input driven by a BUFx2_ASAP7_75t_R, the clocks by a BUFx4_ASAP7_75t_R and
+4 fF on every output. That run read setup at +32.5 ps at SS in the functional mode and hold at
++7.7 ps at FF in both modes.
 
 core_rst_n and presetn are asynchronous to their clocks. Each enters a two-flop synchronizer, and
 its wire inside the block is bounded to 709 ps, so the chip can drive it from any clock or none.
 scan_en and test_mode are constant in each mode, and the constraints time no path from them.
 
-Both constraint files take the reference register for the budgets from a procedure of the
-sign-off command (``at_mean_arrival``), which they source by its installed path. A chip timer
-that reads these files needs that procedure, or the reference pin that it chooses, which is the
-register whose clock arrival lies nearest the mean at every corner.
+The project's constraint files take the reference register for the budgets from a procedure of
+the sign-off command (``at_mean_arrival``), which they source by its installed path. The SDC views
+that ``make views`` writes carry the reference pin that the procedure chose instead, so a chip
+timer reads them without it.
 
 Resets
 ------
@@ -164,10 +173,11 @@ at a period of 30 ns or less. Each reset also clears the other domain's side of 
 so the reset that comes second clears both sides. Until both domains have been reset, the
 outputs of the domain not yet reset are undefined, and ERROR may hold bits that a core not yet
 reset reported. Once both resets have ended, the reset configuration is transferred to clk_core
-and ``est_tready`` rises. The four-state reset run (``make reset-x``, run reset-2) applied both
+and ``est_tready`` rises. The four-state reset run (``make reset-x``, run reset-3) applied both
 resets at their minimum lengths in three orders (together, core first and APB first) on the RTL
 and on the synthesized netlist. In every order the control outputs were known after their own
-reset, and ``est_tready`` rose within the run's bound of 1.5 us.
+reset, every clock gate enable and unit flag was known once both resets had ended, and
+``est_tready`` rose within the run's bound of 1.5 us.
 
 A core reset alone clears the estimate and result streams. ``est_tready`` and ``res_tvalid`` are 0
 from the second clk_core edge after ``core_rst_n`` falls. Subbands in flight and results waiting in
@@ -207,12 +217,12 @@ chip's grid may drop only the remainder.
 =====  =================  ============  ===================  ==========
 rail   drop in the block  limit         left for the chip    run
 =====  =================  ============  ===================  ==========
-VDD    2.17% (15.2 mV)    3% (21 mV)    0.83% (5.8 mV)       signoff-4
-VSS    2.25% (15.8 mV)    3% (21 mV)    0.75% (5.2 mV)       signoff-4
+VDD    2.05% (14.3 mV)    3% (21 mV)    0.95% (6.7 mV)       signoff-5
+VSS    1.97% (13.8 mV)    3% (21 mV)    1.03% (7.2 mV)       signoff-5
 =====  =================  ============  ===================  ==========
 
-That analysis used 126.4 mW at TT from the workload run at full activity (signoff-4). Of this,
-69.8 mW was in the SRAMs. That share is their Liberty power in the workload run plus 3 mW for
+That analysis used 124.7 mW at TT from the workload run at full activity (signoff-5). Of this,
+69.9 mW was in the SRAMs. That share is their Liberty power in the workload run plus 3 mW for
 each 256x128 and 2 mW for each 256x64 macro, which the specification adds so that every SRAM
 counts as active. These SRAM figures rest on the kit's abstract SRAM model and are estimates.
 
@@ -242,14 +252,17 @@ shift    1         1           held at 1             both 10 ns, in phase
 
 The flops stand on eight chains, seven in clk_core and one in pclk. No chain mixes the two
 domains or ends on a synchronizer's first stage, and each scan output has a buffer at its pin.
-The table below is generated from the chain report of the placed design.
+The table below is generated from the chain report written once the chains are reordered after the
+clock tree.
 
 .. include:: scan_chains.rst
 
 Shift was signed off at 10 ns on both clocks, with the 4.0 ns port budgets of the table in
-section Port timing. signoff-4 read setup in shift at +504.7 ps at SS. ``make scan-shift`` shifted
-a random pattern through all eight chains of the placed netlist of run reset-2 in 2,298 shifts
-at 10 ns, the longest chain plus 256 compared bits, and every chain passed.
+section Port timing. signoff-5 read setup in shift at +491.6 ps at SS. The chains are stitched by
+location at placement and reordered by clock leaf once the clock tree is built, so the table
+below the test modes gives lengths, not order. ``make scan-shift`` shifted a random pattern
+through all eight chains of the routed netlist of run closure-5 in 2,298 shifts at 10 ns, the
+longest chain plus 256 compared bits, and every chain passed.
 
 Limits of the sign-off
 ----------------------
@@ -258,33 +271,30 @@ The items below were not checked, or rest on estimates.
 
 * The SRAMs have typical timing views only. Every path into or out of an SRAM was timed on that
   view with a 10% derate at each corner, so its slack is an estimate. This includes the hold
-  slack at the SRAM inputs, +10.4 ps at FF in run reset-2.
+  slack at the SRAM inputs, +7.7 ps at FF in signoff-5.
 * SRAM power rests on the kit's abstract SRAM model, and the drop analysis adds the
   specification's SRAM figures. The power of the SRAMs and the drop figures are therefore
   estimates.
 * The kit gives the SRAMs as abstracts only. The GDS holds them as empty cells, and the design
-  rule check of signoff-4 saw none of their shapes.
+  rule check of signoff-5 saw none of their shapes.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins
   without device extraction, and took each SRAM as a black box with its LEF pins (signoff-2 and
-  signoff-4).
-* The kit has no antenna rules, so the antenna check did not apply (signoff-4). The abstract
+  signoff-5).
+* The kit has no antenna rules, so the antenna check did not apply (signoff-5). The abstract
   carries no antenna data for the block's pins.
 * Only the static drop was analysed. Neither the dynamic drop nor current density was checked,
   and the kit gives no current limits.
 * Power was analysed at TT only.
-* The clock tree figures at FF are to be filled from the final run.
 * No capture mode is constrained. The setting scan_en 0 with test_mode 1 was not timed, and no
   test patterns or fault coverage were produced. The testbench's ``+test=test_mode`` run drives
   traffic in that setting on the RTL.
-* The shift run used the placed netlist. The chains of the routed netlist were timed in the shift
-  mode but not simulated, and its equivalence check holds scan_en at 0.
-* The four-state reset run checks control outputs only, and ran on the RTL and the synthesized
-  netlist. By reasoning, not by a run, the committed configuration can stay unknown in a
-  four-state simulation when ``presetn`` ends before the first core reset after power-up. From a
-  two-state start it holds the reset values.
-* No run measured the distance between the port registers and their pins. The sign-off timed the
-  ports against their budgets and bounded the offset of the port registers' clock arrivals from
-  the mean.
+* The equivalence check of the routed netlist holds scan_en at 0, so the chains are shown by the
+  shift run and the shift timing alone.
+* The four-state reset run checks control outputs, clock gate enables and unit flags, not the
+  datapath, and ran on the RTL and the synthesized netlist, not on the routed one.
+* The specification's rule that every stream and APB port meets a register next to its pin is
+  not met by the placement (section Port timing). The distance was measured by ``make
+  unit-picture`` and the ports were timed against their budgets, but no check holds the distance.
 
 Pin positions
 -------------

@@ -534,7 +534,7 @@ Placement by unit
    :width: 100%
    :alt: placed standard cells of the final layout, coloured by unit
 
-   Placed standard cells of the final layout by unit, with the macros outlined and the signal
+   Placed standard cells of the closure-5 layout by unit, with the macros outlined and the signal
    pins in the colour of the unit that they serve. The picture is drawn by ``make unit-picture``
    (``scripts/unit_picture.py``) from the final layout.
 
@@ -543,28 +543,31 @@ with each channel's logic between its two macros, the lanes fill the north band 
 ingest's data registers stand along the west edge at the estimate pins, and the SINR estimator,
 selection and writer lie to the east, the writer at the result pins. Two units were placed away
 from their pins. Ingest's frame control (bank state, write address and frame checks) stands near
-x = 140 um between the lanes and the store, and the registers behind ``est_tuser``, ``est_tvalid``
-and ``est_tready`` follow it. The register file and the store's bank descriptors fill the
-28 um strip east of the macro row up to about y = 130 um rather than the north band.
+x = 130 um at the top of the north band, among the lanes, and the registers behind ``est_tuser``,
+``est_tvalid`` and ``est_tready`` follow it. The register file lies in the east half below the
+selection logic, with the store's bank descriptors, and the SINR estimator fills the 28 um strip
+east of the macro row, rather than all of them standing in the north band.
 
-The table gives the distance from each pin to the nearest flip-flop that it meets within the
-cycle, along x plus along y as ``make unit-picture`` lists it, and the worst setup slack at SS from
-the router's timing analysis of the extracted layout.
+The table gives, for the closure-5 layout, the mean distance from each pin to the nearest
+flip-flop that it meets within the cycle, along x plus along y as ``make unit-picture`` lists it,
+and the worst setup slack at SS from the place-and-route tool's timing of the extracted layout.
 
 =================  ===========================  ==================
 port               pin to register, mean        worst slack at SS
 =================  ===========================  ==================
-``est_tdata``      6.4 um                       131.8 ps
-``est_tuser``      122.7 um                     119.9 ps
-``est_tvalid``     122.4 um                     78.6 ps
-``est_tready``     137.2 um                     46.5 ps
-APB inputs         54 to 103 um                 4.19 ns
+``est_tdata``      4.6 um                       146.2 ps
+``est_tuser``      119.1 um                     151.7 ps
+``est_tvalid``     155.0 um                     109.6 ps
+``est_tready``     144.8 um                     66.3 ps
+APB inputs         58 to 71 um                  4.26 ns
 =================  ===========================  ==================
 
 The far stream ports break the rule that every stream port meets a register next to its pin, but
-they keep positive slack. ``est_tuser`` loses about 12 ps against ``est_tdata``, whose short paths
-carry hold buffers where ``est_tuser`` has wire, and ``est_tready`` has the least slack of the
-stream ports. The APB paths keep more than 4 ns, so the east strip costs wire alone.
+they keep positive slack. ``est_tvalid`` and ``est_tready`` lose 37 and 80 ps against
+``est_tdata``, and ``est_tready`` has the least slack of the stream ports. ``est_tuser`` keeps
+more than ``est_tdata``, whose short paths carry hold buffers where ``est_tuser`` has wire. The
+APB paths keep more than 4 ns, so the distance costs wire alone. No placement constraint holds
+these registers at their pins, and the flow was not changed for it.
 
 Power grid
 ----------

@@ -150,23 +150,23 @@ flip-flop of another cell in ``bse_physical.v``.
 Results
 -------
 
-``make views-check`` on the layout built from commit 42f9109 gave these figures. The worst port
-of each figure is named.
+``make views-check`` on the closure-5 layout (commit f2e6cfd, signed off in signoff-5) gave these
+figures. The worst port of each figure is named.
 
 ===================================================  ======================  ======================
 figure (ps)                                          SS                      FF
 ===================================================  ======================  ======================
-clk_core insertion, earliest and latest, at 0 ps     233.7, 296.1            150.8, 188.4
-pclk insertion, earliest and latest, at 0 ps         184.2, 204.8            116.0, 129.3
-setup + insertion + 285, at most 709                 642.9 (res_tready)      478.0 (res_tready)
-hold - insertion, at most 0                          -8.7 (est_tuser[8])     -4.3 (est_tuser[6])
-clock-to-output - insertion, at most 354             267.9 (est_tready)      149.0 (est_tready)
-clock-to-output - insertion, at least 0              69.4 (res_tdata[57])    28.3 (res_tdata[57])
+clk_core insertion, earliest and latest, at 0 ps     223.1, 282.5            140.3, 175.9
+pclk insertion, earliest and latest, at 0 ps         160.6, 182.3            101.3, 117.0
+setup + insertion + 285, at most 709                 670.9 (res_tready)      498.1 (res_tready)
+hold - insertion, at most 0                          -13.9 (est_tuser[9])    -10.1 (est_tuser[9])
+clock-to-output - insertion, at most 354             265.4 (res_tvalid)      150.2 (res_tvalid)
+clock-to-output - insertion, at least 0              69.7 (res_tdata[37])    30.0 (res_tdata[37])
 ===================================================  ======================  ======================
 
 The abstract matched the die of 250.128 by 168.480 um, 318 ports, and the 65 M8 and 98 M9 straps.
-The equivalence checker found ``bse.v`` equivalent to the RTL. At 4 threads ``make views`` took
-30 s, ``make views-check`` 25 s and ``make views-check-fails`` 19 s.
+The equivalence checker found ``bse.v`` equivalent to the RTL. At 8 threads ``make views``,
+``make views-check`` and ``make views-check-fails`` took 90 s together.
 
 Regeneration
 ------------
