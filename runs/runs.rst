@@ -473,8 +473,23 @@ crossings from 987 to 1,562 a core chain to 323 to 420 (9,770 to 2,695 over the 
 the scan hold buffers by 73%.
 ``make scan-shift`` passes on the final layout, 8 chains and 2,298 shifts. The placed cells fell
 from 91,551 to 86,216. The memory inputs lost half their buffers to the memory clock lead. The
-functional classes moved within noise, as the tree and the repair margin changed. The power ratios
-after the change are in the table of the closure record below.
+functional classes moved within noise, as the tree and the repair margin changed.
+
+``make power`` on the two layouts (standard cells at TT over a 705,000-cycle slot):
+
+==========================  =================  =================
+figure                      reset-2            closure-5
+==========================  =================  =================
+full load                   12.809 mW          12.520 mW
+quarter load / full         33.1%              33.7%
+idle / full                 10.7%              11.5%
+leakage at idle             0.240 mW           0.303 mW
+clock tree at full load     4.402 mW           3.926 mW
+==========================  =================  =================
+
+The clock tree lost 11% of its power with the shallower tree. Idle rose against full load because
+leakage rose with the SLVT share (10.8% to 16.9%) that the repair margin brought, and leakage is a
+fifth of idle power. Both ratios stay inside the specification's limits of 15% and 40%.
 
 reset-3
 -------
