@@ -202,9 +202,9 @@ Three mutants survive, and none of them changes a port:
   the lane is already idle, and the lane's one live flag is reloaded by the next pass start
   before any sample arrives. The difference shows only from arbitrary power-up flop contents,
   which the testbench cannot set through the ports. The four-state reset run shows it: on this
-  mutant ``make reset-x-r3-fails`` (commit b1e5068) finds the lane gate enables and flags
-  unknown after the resets in all three orders. The mutant check of the sign-off command has not
-  been rerun with the four-state reset run, so the counts above are those of the eleven runs.
+  mutant ``make reset-x-r3-fails`` (run reset-3) finds the lane gate enables and flags unknown
+  after the resets in all three orders. The mutant check of the sign-off command runs the eleven
+  runs only, so it counted this mutant (lane 6's gate in signoff-5) as a survivor again.
 
 A comparison of the ports in every cycle between the RTL and each of these mutated netlists,
 over the eleven runs from five random start states, showed no difference. The same comparison
