@@ -450,17 +450,17 @@ Hold buffers
 Hold buffers were counted by what they drive, following chains of hold buffers to their end
 pins. A scan input is timed in shift only, a memory input in both modes, and the rest in func.
 
-================================  =========  ===============  ===============
-class                             mode       reset-2          closure-5
-================================  =========  ===============  ===============
-scan QN to SI                     shift      6,506 (32.1)     1,779 (8.9)
-functional logic, then a register func       2,191 (11.7)     1,854 (9.9)
-functional D pin                  func       1,422 (7.4)      1,603 (8.6)
-logic shared with a scan input    both       624 (3.4)        48 (0.2)
-memory inputs                     both       382 (1.9)        176 (0.8)
-other                                        15 (0.1)         0
-total                                        11,140 (56.6)    5,460 (28.4)
-================================  =========  ===============  ===============
+===================================  =========  ===============  ===============
+class                                mode       reset-2          closure-5
+===================================  =========  ===============  ===============
+scan QN to SI                        shift      6,506 (32.1)     1,779 (8.9)
+functional logic, then a register    func       2,191 (11.7)     1,854 (9.9)
+functional D pin                     func       1,422 (7.4)      1,603 (8.6)
+logic shared with a scan input       both       624 (3.4)        48 (0.2)
+memory inputs                        both       382 (1.9)        176 (0.8)
+other                                           15 (0.1)         0
+total                                           11,140 (56.6)    5,460 (28.4)
+===================================  =========  ===============  ===============
 
 Counts are cells named by hold repair, with their area in um^2 in brackets. Before repair on
 reset-2, 1,405 of the 15,811 direct QN to SI links missed hold at FF in shift, and 5,023 lay under
