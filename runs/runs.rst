@@ -367,8 +367,9 @@ These runs close the layout on the frozen outline. The floorplan now takes the c
 reset-2 as committed values (commit 5ff3043). On the netlist of commit a9c0240, which differs from
 reset-2 by the committed-copy change in ``bse_registers`` (73,641 cells against 72,931), the
 floorplan script wrote pin, macro and outline files byte-identical to those of reset-2, and the
-netlist fills 63.1% of the core. Each run below is a whole layout from that netlist, in 2 to 5
-minutes at 8 threads.
+netlist fills 63.1% of the core. No layout was run with the freeze alone, since the floorplan it
+feeds was unchanged. Each run below is a whole layout from that netlist, in 2 to 5 minutes at 8
+threads.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -395,6 +396,11 @@ registers, so the memory had one stage more than its registers, and the BUFx16f 
 hangs one level higher. A BUFx16f there made the memories the earliest sinks, 15 ps ahead of any
 register, and a BUFx8 brings them 12 ps later, still ahead of their channel registers. Their read
 and write paths have more than 80 ps of setup slack, and their inputs gain the lead for hold.
+
+The growth of about 45 ps between route-2 and final, which the final record left unexplained,
+cannot be re-run, because neither build was kept. Both causes found here were present in both
+runs, and a new netlist moves the builder's padding by up to 20 ps (below), which is the likely
+share of that growth.
 
 The register tree was the other part. A bound of 25 um on the leaf span (closure-1), meant for a
 46 um leaf of six macro-control flops that came 40 ps after its branch, added a level to the
