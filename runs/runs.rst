@@ -399,7 +399,8 @@ and write paths have more than 80 ps of setup slack, and their inputs gain the l
 
 The growth of about 45 ps between route-2 and final, which the final record left unexplained,
 cannot be re-run, because neither build was kept. Both causes found here were present in both
-runs, and a new netlist moves the builder's padding by up to 20 ps (below), which is the likely
+runs, and a new netlist moves the builder's padding by up to 20 ps (below). By reasoning, not by a
+run, that is the likely
 share of that growth.
 
 The register tree was the other part. A bound of 25 um on the leaf span (closure-1), meant for a
