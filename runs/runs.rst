@@ -400,8 +400,7 @@ and write paths have more than 80 ps of setup slack, and their inputs gain the l
 The growth of about 45 ps between route-2 and final, which the final record left unexplained,
 cannot be re-run, because neither build was kept. Both causes found here were present in both
 runs, and a new netlist moves the builder's padding by up to 20 ps (below). By reasoning, not by a
-run, that is the likely
-share of that growth.
+run, that is the likely source of that growth.
 
 The register tree was the other part. A bound of 25 um on the leaf span (closure-1), meant for a
 46 um leaf of six macro-control flops that came 40 ps after its branch, added a level to the
