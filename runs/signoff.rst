@@ -190,3 +190,62 @@ extractions hold, the sign-off's net capacitance is 8.4% lower (median ratio 0.9
 resistance 2% higher, from the same rule file. The difference between the timers lies in those
 parasitics, not in corners, derates or the SRAM views, which both take from the same constraints
 and libraries.
+
+signoff-6 and signoff-7: make signoff and the release run on a clean clone of d7062fd
+-------------------------------------------------------------------------------------
+
+A fresh clone of commit d7062fd, with its build folder empty, ran ``make signoff`` (layout, views,
+the sign-off command with ``-j 8`` and without ``--record``, then the project's own checks). Once
+the layout and views existed, ``signoff run signoff/bse.toml -j 6 --release`` ran in the same
+clone beside it. The layout came out byte-identical to that of signoff-5 (the same final DEF),
+and both runs gave the figures of signoff-5 exactly. The lock check had nothing to compare in the
+clone's folder, which has no locked copy beside it; on the working repository it passes
+(signoff-5).
+
+signoff-6, ``make signoff``, 65 minutes for the layout, views and sign-off command::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 376 s
+    PASS  equiv        6 of 6 items passed, 965 s
+    PASS  bench        15 of 15 items passed, 2545 s
+    PASS  ir           2 of 2 items passed, 3324 s
+    PASS  drc          3 of 3 items passed, 3364 s
+    PASS  mutants      2 of 2 items passed, 3444 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+signoff-7, ``--release``, 75 minutes beside signoff-6 and the own checks::
+
+    PASS  power        4 of 4 items passed, 3469 s
+    PASS  drc          3 of 3 items passed, 4320 s
+    PASS  gatesim      22 of 22 items passed, 4349 s
+    PASS  mutants      2 of 2 items passed, 4466 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+========================================  =========================================================
+item                                      signoff-6 and signoff-7
+========================================  =========================================================
+setup, func, SS                           +32.5 ps
+hold, func and shift, FF                  +7.7 ps
+clk_core latency at SS, skew              282.3 ps mean over the registers, 41.1 ps
+port register skew, clk_core at SS        14.7 ps against 35.5 ps
+static IR drop                            2.05% worst rail against 3%
+workload power at TT                      124.7 mW
+coverage                                  99.8% of lines, 99.3% of branches
+mutants                                   28 of 30 over all modules, 19 of 20 in control logic
+goals                                     subband interval 20 cycles over (at most 400),
+                                          die 42,142 um^2 (at most 42,150)
+record                                    21 figures within 2% of runs/signoff.csv
+placed cells                              86,216
+========================================  =========================================================
+
+``make signoff`` then ran the project's own checks on the same layout, each with its negative
+case, and all passed: ``make clock-check`` (324.5 ps max insertion, 49.6 ps skew at SS), ``make
+metrics`` (SLVT 16.9%, gated flops 99.2%, starting utilization 63.1%), ``make power`` (idle 11.5%,
+quarter 33.7%), ``make scan-shift`` (8 chains, 2,298 shifts), ``make reset-x`` (three orders on
+the RTL and the netlist, and the two negative cases), and ``make views-check`` (the views
+equivalent to the RTL). The whole target took 104 minutes with the release run beside it.
