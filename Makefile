@@ -69,14 +69,14 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # testbench on the RTL
-BENCH_CORES ?= 6
+BENCH_CORES ?= 12
 
 bench:
 	signoff run $(CONFIG) -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # what CI runs on every landing
-# the bench needs no layout, so it runs beside the flow, which keeps its own order; the equivalence of the routed
-# netlist stands for that of the synthesized one
+# the bench needs no layout, so it runs beside the flow, which keeps its own order, and its mutants take most
+# cores once the flow has ended; the equivalence of the routed netlist stands for that of the synthesized one
 CI_FLOW = synth place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings
 
 ci: model-test
