@@ -114,4 +114,7 @@ be a link to a cache folder.
 | `make signoff` | rebuild to GDS and the views, run the whole sign-off and then the project's own checks |
 | `make release` | the same with the sign-off's release bars |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. The bench, its coverage and
+its mutants run beside the flow. On a clean clone of commit `faf1441`, with an empty HOME and the
+machine's full PATH, `.ci/run` passed in 17 min 26 s; the last CI run before the bench moved beside
+the flow took 31 min 10 s, and a rehearsal with 6 cores for the bench 28 min 48 s.
