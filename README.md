@@ -117,4 +117,5 @@ be a link to a cache folder.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The bench, its coverage and
 its mutants run beside the flow. On a clean clone of commit `faf1441`, with an empty HOME and the
 machine's full PATH, `.ci/run` passed in 17 min 26 s; the last CI run before the bench moved beside
-the flow took 31 min 10 s, and a rehearsal with 6 cores for the bench 28 min 48 s.
+the flow took 31 min 10 s, and a rehearsal with 6 cores for the bench 28 min 48 s, while other runs
+still shared the machine.
