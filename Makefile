@@ -3,6 +3,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco1.mk
 -include scripts/metrics.mk
 -include tests/checks.mk
 
@@ -11,7 +12,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci ci-flow signoff
+.PHONY: signoff-1.0 release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci ci-flow signoff
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -77,7 +78,8 @@ bench:
 # what CI runs on every landing
 # the bench needs no layout, so it runs beside the flow, which keeps its own order, and its mutants take most
 # cores once the flow has ended; the equivalence of the routed netlist stands for that of the synthesized one
-CI_FLOW = synth place early place-check layout route-check route-check-fails layout-checks equiv-layout crossings
+CI_FLOW = synth place early place-check layout route-check route-check-fails eco1 route-check-eco1 layout-checks equiv-layout \
+  crossings
 
 ci: model-test
 	$(MAKE) --no-print-directory -j 2 ci-flow bench
@@ -85,20 +87,42 @@ ci: model-test
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW)
 
-# the whole sign-off run
+# the whole sign-off run: release 1.0 is rebuilt, then the ECO of release 1.1, and both the sign-off command and the
+# own checks judge the ECO's layout
+ECO_CONFIG = signoff/bse_eco1.toml
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
-  reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails
+  reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails
+ECO1_CHECKS = CLOCK_LAYOUT=$(ECO1_FINAL) METRICS_LAYOUT=$(ECO1_BUILD)/final METRICS_DIR=build/metrics_1.1 \
+  POWER_DIR=build/power_1.1 SCAN_ODB=$(ECO1_FINAL)/bse.odb SCAN_SHIFT_DIR=build/scan_shift_1.1 \
+  RESET_X_NETLIST=$(ECO1_BUILD)/final/bse.v RESET_X_DIR=build/reset_x_1.1 $(ECO1_VIEWS) PORT_LAYOUT=$(ECO1_FINAL)
+ECO1_VIEWS = VIEW_DIR=build/views_1.1 VIEW_LAYOUT=$(ECO1_FINAL) VIEW_COMMIT_DIR=views/1.1
 
 SIGNOFF_CORES ?= 8
 
-signoff: layout views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+.PHONY: views-1.1 views-commit-1.1 own-checks-1.1
+
+signoff: layout eco1 views-1.1
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
+	$(MAKE) --no-print-directory own-checks-1.1
+
+own-checks-1.1:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO1_CHECKS)
+
+# hand-off views of release 1.1, from the ECO's layout
+views-1.1: $(ECO1_FINAL)/bse.gds
+	$(MAKE) --no-print-directory views $(ECO1_VIEWS)
+
+views-commit-1.1: $(ECO1_FINAL)/bse.gds
+	$(MAKE) --no-print-directory views-commit $(ECO1_VIEWS)
+
+# release 1.0's own configuration on its rebuilt layout
+signoff-1.0: layout views
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_1.0
 
 # the release bars on the same build: nothing may be open
-release: layout views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff_release
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+release: layout eco1 views-1.1
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff_release
+	$(MAKE) --no-print-directory own-checks-1.1
 
 # generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
 TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)

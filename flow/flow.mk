@@ -220,15 +220,17 @@ $(FLOW_FINAL)/bse.gds: $(FLOW_ECO)/bse.def flow/route.mk
 	-CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(abspath $(FLOW_SDC)),$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
 
 # the clock limits on the final layout at SS, and the same report at FF, where the written constraints name SS cells
-clock-check: $(FLOW_FINAL)/bse.gds
-	$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree.txt,1) > /dev/null
-	CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(abspath $(FLOW_SDC)),$(FLOW_FINAL)/clock_tree_ff.txt,1) > /dev/null
-	grep -E '^corner|class' $(FLOW_FINAL)/clock_tree.txt
+CLOCK_LAYOUT ?= $(FLOW_FINAL)
+
+clock-check: $(CLOCK_LAYOUT)/bse.gds
+	$(call FLOW_CLOCK_REPORT,$(CLOCK_LAYOUT)/bse.odb,$(CLOCK_LAYOUT)/bse.sdc,$(CLOCK_LAYOUT)/clock_tree.txt,1) > /dev/null
+	CLOCK_CORNER=FF $(call FLOW_CLOCK_REPORT,$(CLOCK_LAYOUT)/bse.odb,$(abspath $(FLOW_SDC)),$(CLOCK_LAYOUT)/clock_tree_ff.txt,1) > /dev/null
+	grep -E '^corner|class' $(CLOCK_LAYOUT)/clock_tree.txt
 
 # the check must fail once the insertion limit sits below the tree
-clock-check-fails: $(FLOW_FINAL)/bse.gds
-	! $(subst INSERTION_LIMIT=380,INSERTION_LIMIT=200,$(call FLOW_CLOCK_REPORT,$(FLOW_FINAL)/bse.odb,$(FLOW_FINAL)/bse.sdc,$(FLOW_FINAL)/clock_tree_bad.txt,1)) > /dev/null
-	grep -q 'clk_core.* FAIL' $(FLOW_FINAL)/clock_tree_bad.txt
+clock-check-fails: $(CLOCK_LAYOUT)/bse.gds
+	! $(subst INSERTION_LIMIT=380,INSERTION_LIMIT=200,$(call FLOW_CLOCK_REPORT,$(CLOCK_LAYOUT)/bse.odb,$(CLOCK_LAYOUT)/bse.sdc,$(CLOCK_LAYOUT)/clock_tree_bad.txt,1)) > /dev/null
+	grep -q 'clk_core.* FAIL' $(CLOCK_LAYOUT)/clock_tree_bad.txt
 
 # every stage from the netlist to the GDS, and its picture
 layout: $(FLOW_FINAL)/bse.gds
@@ -239,18 +241,19 @@ final-picture: $(FLOW_FINAL)/bse.gds
 	  LEF_FILES="$(FLOW_LEFS)" $(FLOW_PICTURE) scripts/layout_picture.tcl
 
 # hand-off views: GDS, LEF, netlists, SPEF, func and shift SDC, Liberty at SS, TT and FF, and the database
-VIEW_DIR = build/views
+VIEW_DIR ?= build/views
+VIEW_LAYOUT ?= $(FLOW_FINAL)
 VIEW_CORNERS = SS TT FF
-VIEW_SESSION = PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(FLOW_FINAL)/bse.odb VIEW_DIR=$(VIEW_DIR) \
+VIEW_SESSION = PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(VIEW_LAYOUT)/bse.odb VIEW_DIR=$(VIEW_DIR) \
   $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/write_views.tcl > $(VIEW_DIR)/$(1).log 2>&1 \
   || { tail -n 20 $(VIEW_DIR)/$(1).log; exit 1; }
 
 views: $(VIEW_DIR)/bse_SS.lib
 
-$(VIEW_DIR)/bse_SS.lib: $(FLOW_FINAL)/bse.gds flow/write_views.tcl constraints/bse_func.sdc constraints/bse_shift.sdc
+$(VIEW_DIR)/bse_SS.lib: $(VIEW_LAYOUT)/bse.gds flow/write_views.tcl constraints/bse_func.sdc constraints/bse_shift.sdc
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	cp $(FLOW_FINAL)/bse.gds $(FLOW_FINAL)/bse.odb $(VIEW_DIR)/
+	cp $(VIEW_LAYOUT)/bse.gds $(VIEW_LAYOUT)/bse.odb $(VIEW_DIR)/
 	VIEW_STEP=layout VIEW_CORNERS=SS $(call VIEW_SESSION,layout)
 	set -e; for mode in func shift; do \
 	  VIEW_STEP=sdc VIEW_CORNERS="SS FF" VIEW_MODE=$$mode SDC_FILE=constraints/bse_$$mode.sdc $(call VIEW_SESSION,sdc_$$mode); \
@@ -263,14 +266,15 @@ $(VIEW_DIR)/bse_SS.lib: $(FLOW_FINAL)/bse.gds flow/write_views.tcl constraints/b
 	ls $(VIEW_DIR)
 
 # the committed views, from the last build
-VIEW_COMMITTED = views/bse.lef views/bse_SS.lib views/bse_FF.lib
+VIEW_COMMIT_DIR ?= views
+VIEW_COMMITTED = $(addprefix $(VIEW_COMMIT_DIR)/,bse.lef bse_SS.lib bse_FF.lib)
 
 views-commit: $(VIEW_DIR)/bse_SS.lib
-	mkdir -p views
-	cp $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_COMMITTED))) views/
+	mkdir -p $(VIEW_COMMIT_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_COMMITTED))) $(VIEW_COMMIT_DIR)/
 
 # abstract against the layout and the floorplan, models against the port budgets, netlists against each other and the RTL
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(FLOW_FINAL)/bse.def --floorplan $(FLOW_FLOORPLAN)/floorplan.json \
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(VIEW_LAYOUT)/bse.def --floorplan $(FLOW_FLOORPLAN)/floorplan.json \
   --floorplan-script flow/floorplan.py --sdc constraints/bse_func.sdc
 VIEW_ABSTRACT = --lef $(VIEW_DIR)/bse.lef
 VIEW_MODELS = --liberty SS=$(VIEW_DIR)/bse_SS.lib --liberty FF=$(VIEW_DIR)/bse_FF.lib

@@ -3,16 +3,17 @@
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 KIT_MEMORIES = $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 CHECK_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RESET_X_DIR = build/reset_x
+RESET_X_DIR ?= build/reset_x
 RESET_X_ORDERS = together core_first apb_first
 RESET_X_SOURCES = tests/reset_x/reset_x_tb.sv tests/reset_x/flags.txt tests/reset_x/flag_probes.py
 RESET_X_PROBES = $(PYTHON) tests/reset_x/flag_probes.py --flags tests/reset_x/flags.txt --package rtl/bse_pkg.sv
 RESET_X_GATE = tests/reset_x/ICGx2_ASAP7_75t_L.v
-SCAN_SHIFT_DIR = build/scan_shift
+SCAN_SHIFT_DIR ?= build/scan_shift
 SCAN_CHAINS ?= $(FLOW_CTS)/scan_chains.txt
 SCAN_ODB ?= $(FLOW_FINAL)/bse.odb
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 
-# four-state reset runs from an unknown start, on the RTL and on the synthesized netlist
+# four-state reset runs from an unknown start, on the RTL and on a netlist, the synthesized one unless told
 reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
@@ -23,11 +24,11 @@ reset-x-rtl: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
 	  $(SIM) -f $(RESET_X_DIR)/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/rtl_$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; exit 1; }; \
 	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/rtl_$$order.log; grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; done
 
-reset-x-netlist: $(SYNTH_NETLIST) $(RESET_X_SOURCES) tests/scan_shift/cell_library.py
+reset-x-netlist: $(RESET_X_NETLIST) $(RESET_X_SOURCES) tests/scan_shift/cell_library.py
 	mkdir -p $(RESET_X_DIR)/netlist
-	$(PYTHON) tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/cells.v
-	$(RESET_X_PROBES) --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/netlist/reset_x_flags.svh
-	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(SYNTH_NETLIST) +incdir+$(RESET_X_DIR)/netlist tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
+	$(PYTHON) tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $(RESET_X_NETLIST) --out $(RESET_X_DIR)/netlist/cells.v
+	$(RESET_X_PROBES) --netlist $(RESET_X_NETLIST) --out $(RESET_X_DIR)/netlist/reset_x_flags.svh
+	printf '%s\n' $(RESET_X_DIR)/netlist/cells.v $(KIT_MEMORIES) $(RESET_X_NETLIST) +incdir+$(RESET_X_DIR)/netlist tests/reset_x/reset_x_tb.sv -nospecify > $(RESET_X_DIR)/netlist/netlist.f
 	set -e; for order in $(RESET_X_ORDERS); do \
 	  $(SIM) -f $(RESET_X_DIR)/netlist/netlist.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/netlist/$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; exit 1; }; \
 	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/netlist/$$order.log; grep RESET-X $(RESET_X_DIR)/netlist/$$order.log; done

@@ -94,14 +94,17 @@ def netlist_probes(entries, netlist):
                 label = name if len(flops[name]) == 1 else f"{name} ({cell})"
                 probes.append((domain, label, f"dut.\\{cell} .{output}"))
 
-    # clock gates that synthesis inferred, many of them behind a unit gate
+    # clock gates that synthesis inferred, many of them behind a unit gate, and in a layout behind clock buffers
     gates = {name: pins for name, (cell, pins) in instances.items() if {"CLK", "ENA", "GCLK"} <= pins.keys()}
     sources = {pins["GCLK"]: pins["CLK"] for pins in gates.values()}
+    for cell, pins in instances.values():
+        if cell.startswith(("BUF", "HB")) and {"A", "Y"} <= pins.keys():
+            sources[pins["Y"]] = pins["A"]
     for name, pins in sorted(gates.items()):
         if name in unit_gates:
             continue
         clock = pins["CLK"]
-        for _ in range(len(gates)):
+        for _ in range(len(sources)):
             if clock not in sources:
                 break
             clock = sources[clock]
