@@ -94,14 +94,15 @@ OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fai
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails
 ECO1_CHECKS = CLOCK_LAYOUT=$(ECO1_FINAL) METRICS_LAYOUT=$(ECO1_BUILD)/final METRICS_DIR=build/metrics_1.1 \
   POWER_DIR=build/power_1.1 SCAN_ODB=$(ECO1_FINAL)/bse.odb SCAN_SHIFT_DIR=build/scan_shift_1.1 \
-  RESET_X_NETLIST=$(ECO1_BUILD)/final/bse.v RESET_X_DIR=build/reset_x_1.1 $(ECO1_VIEWS) PORT_LAYOUT=$(ECO1_FINAL)
+  RESET_X_NETLIST=$(ECO1_BUILD)/final/bse.v RESET_X_RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=build/reset_x_1.1 \
+  $(ECO1_VIEWS) VIEW_RTL_FILES="$(ECO1_RTL_FILES)" VIEW_HINTS=$(ECO1_SYNTH_DIR)/hints PORT_LAYOUT=$(ECO1_FINAL)
 ECO1_VIEWS = VIEW_DIR=build/views_1.1 VIEW_LAYOUT=$(ECO1_FINAL) VIEW_COMMIT_DIR=views/1.1
 
 SIGNOFF_CORES ?= 8
 
 .PHONY: views-1.1 views-commit-1.1 own-checks-1.1
 
-signoff: layout eco1 views-1.1
+signoff: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
 	$(MAKE) --no-print-directory own-checks-1.1
 
@@ -120,7 +121,7 @@ signoff-1.0: layout views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_1.0
 
 # the release bars on the same build: nothing may be open
-release: layout eco1 views-1.1
+release: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff_release
 	$(MAKE) --no-print-directory own-checks-1.1
 

@@ -125,6 +125,131 @@ proc output_term { inst } {
 extract_parasitics -for_timing -ext_model_file $rules
 note_timing $summary before
 
+# fill is taken out for the edits and put back after routing
+remove_fillers
+global_route -start_incremental
+
+set changed [dict create]
+set rerouted [dict create]
+proc mark_nets { inst } {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set ::rerouted [$net getName] $net
+    }
+  }
+}
+
+# the RTL patch of release 1.1: the core reset acts one stage after its synchroniser, and est_tready and res_tvalid
+# take their masks from copies of that stage. Its gate is a copy of the synchroniser's bypass gate, with the new
+# stage in place of the synchroniser's last stage.
+proc connect_like { copy original from_net to_net } {
+  foreach term [$original getITerms] {
+    set net [$term getNet]
+    if { $net == "NULL" || [$net isSpecial] || [$term isOutputSignal] } {
+      continue
+    }
+    set copy_term [$copy findITerm [[$term getMTerm] getName]]
+    $copy_term connect [expr { $net == $from_net ? $to_net : $net }]
+  }
+}
+
+proc add_stage { name hold data_net } {
+  set block [ord::get_db_block]
+  set stage [odb::dbInst_create $block [$hold getMaster] $name]
+  foreach pin {CLK SE} {
+    [$stage findITerm $pin] connect [[$hold findITerm $pin] getNet]
+  }
+  [$stage findITerm D] connect $data_net
+  [$stage findITerm SI] connect $data_net
+  [$stage findITerm QN] connect [odb::dbNet_create $block "${name}_n"]
+  $stage setLocation {*}[$hold getLocation]
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+proc add_bypass { name bypass hold_net stage } {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$bypass getMaster] $name]
+  connect_like $copy $bypass $hold_net [[$stage findITerm QN] getNet]
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$copy findITerm Y] connect $output
+  $copy setLocation {*}[$bypass getLocation]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+set reset_hold [$block findInst [get_full_name [get_cells u_core_reset.hold_q*]]]
+set hold_net [[$reset_hold findITerm QN] getNet]
+set bypass ""
+foreach term [$hold_net getITerms] {
+  set inst [$term getInst]
+  if { ![$term isOutputSignal] && ![[$inst getMaster] isSequential] && ![is_buffer $inst] } {
+    set bypass $inst
+  }
+}
+set synchronised [[$bypass findITerm Y] getNet]
+
+# the mask gate of each port: the first gate behind it that is not a buffer, and its pin on the reset
+set masks [dict create]
+foreach name {est_tready res_tvalid} {
+  set net [[$block findBTerm $name] getNet]
+  set gate [[output_term_of_net $net] getInst]
+  while { [is_buffer $gate] } {
+    set gate [[output_term_of_net [[$gate findITerm A] getNet]] getInst]
+  }
+  foreach term [$gate getITerms] {
+    if { [$term isOutputSignal] || [$term getNet] == "NULL" || [[$term getNet] isSpecial] } {
+      continue
+    }
+    set source [$term getNet]
+    while { [output_term_of_net $source] != "" && [is_buffer [[output_term_of_net $source] getInst]] } {
+      set source [[[output_term_of_net $source] getInst] findITerm A]
+      set source [$source getNet]
+    }
+    if { $source == $synchronised } {
+      dict set masks $name $term
+    }
+  }
+  if { ![dict exists $masks $name] } {
+    note $summary "$name: no reset mask found"
+    exit 1
+  }
+}
+
+# the new stage takes the synchronised reset, and the core's reset tree moves to its gate
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_INVERTER)] "[$bypass getName]_sync"]
+set stage_data [odb::dbNet_create $block "[$bypass getName]_sync_out"]
+set core_stage [add_stage $::env(ECO_CORE_STAGE) $reset_hold $stage_data]
+set core_bypass [add_bypass "[$bypass getName]_stage" $bypass $hold_net $core_stage]
+foreach term [$synchronised getITerms] {
+  if { ![$term isOutputSignal] } {
+    $term disconnect
+    $term connect [[$core_bypass findITerm Y] getNet]
+  }
+}
+[$inverter findITerm A] connect $synchronised
+[$inverter findITerm Y] connect $stage_data
+$inverter setLocation {*}[$bypass getLocation]
+$inverter setPlacementStatus PLACED
+set functional [list $inverter $core_stage $core_bypass]
+
+# each port's copy of the stage and its own gate drive the mask
+foreach {name stage_name} $::env(ECO_PORT_STAGES) {
+  set stage [add_stage $stage_name $reset_hold $stage_data]
+  set port_bypass [add_bypass "[$bypass getName]_$name" $bypass $hold_net $stage]
+  set term [dict get $masks $name]
+  $term disconnect
+  $term connect [[$port_bypass findITerm Y] getNet]
+  lappend functional $stage $port_bypass
+  note $summary "$name: mask [[$term getInst] getName]/[[$term getMTerm] getName] on $stage_name"
+}
+foreach inst $functional {
+  mark_nets $inst
+  dict set changed [$inst getName] $inst
+}
+note $summary "reset stage: [llength $functional] cells added"
+
 # port paths in func mode, with the test inputs held
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -149,7 +274,6 @@ foreach bterm [$block getBTerms] {
 # cells on the paths between each port and its registers, and the ports that each cell serves. The paths from the
 # core reset synchroniser to the reset masks of est_tready and res_tvalid are left as they are: its last stage
 # serves the whole core, and a copy at a pin would make its first stage feed more than one flip-flop.
-set reset_hold [db_inst [lindex [get_pins -of_objects [get_cells u_core_reset.hold_q*] -filter "direction==output"] 0]]
 set served [dict create]
 foreach name [dict keys $pin_target] {
   set port [get_ports $name]
@@ -182,20 +306,7 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 note_timing $summary estimated
 
-# fill is taken out for the edits and put back after routing
-remove_fillers
-global_route -start_incremental
 
-set changed [dict create]
-set rerouted [dict create]
-proc mark_nets { inst } {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set ::rerouted [$net getName] $net
-    }
-  }
-}
 
 # a clock gate's own tree starts at one buffer, which goes with the gate, so that the buffer and not the gate drives
 # the wire back to the registers

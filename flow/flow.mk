@@ -243,6 +243,8 @@ final-picture: $(FLOW_FINAL)/bse.gds
 # hand-off views: GDS, LEF, netlists, SPEF, func and shift SDC, Liberty at SS, TT and FF, and the database
 VIEW_DIR ?= build/views
 VIEW_LAYOUT ?= $(FLOW_FINAL)
+VIEW_RTL_FILES ?= $(RTL_FILES)
+VIEW_HINTS ?= $(SYNTH_HINTS)
 VIEW_CORNERS = SS TT FF
 VIEW_SESSION = PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(VIEW_LAYOUT)/bse.odb VIEW_DIR=$(VIEW_DIR) \
   $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/write_views.tcl > $(VIEW_DIR)/$(1).log 2>&1 \
@@ -286,7 +288,7 @@ views-check: $(VIEW_DIR)/bse_SS.lib
 	$(VIEW_CHECK) $(VIEW_ABSTRACT) $(VIEW_MODELS) $(VIEW_LIMITS) $(VIEW_NETLISTS)
 	mkdir -p $(VIEW_DIR)/check
 	$(call STRIP_SCAN_OUT,$(VIEW_DIR)/bse.v,$(VIEW_DIR)/check/bse_without_scan_out.v)
-	$(call EQUIV_RUN,$(RTL_FILES),$(VIEW_DIR)/check/bse_without_scan_out.v,$(SYNTH_HINTS),$(EQUIV_JOB),$(EQUIV_LAYOUT_REF_OPTIONS))
+	$(call EQUIV_RUN,$(VIEW_RTL_FILES),$(VIEW_DIR)/check/bse_without_scan_out.v,$(VIEW_HINTS),$(EQUIV_JOB),$(EQUIV_LAYOUT_REF_OPTIONS))
 
 # $(call VIEW_CHECK_FAILS,case,views,item that must fail)
 VIEW_CHECK_FAILS = if $(VIEW_CHECK) $(2) > $(VIEW_DIR)/bad/$(1).txt; then echo "views check passed $(1)"; exit 1; fi; \

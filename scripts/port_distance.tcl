@@ -57,6 +57,7 @@ proc logic_cells { path_end } {
 
 puts $report [format "%-16s %-6s %5s %8s %7s %6s  %s" port dir regs dist_um slack_ps cells farthest]
 set groups [dict create]
+set unread_stream 0
 foreach term [lsort -dictionary -index 0 [lmap term [$block getBTerms] { list [$term getName] $term }]] {
   lassign $term name bterm
   if { [string match est_* $name] || [string match res_* $name] } {
@@ -110,9 +111,12 @@ foreach term [lsort -dictionary -index 0 [lmap term [$block getBTerms] { list [$
       set farthest [$inst getName]
     }
   }
+  # an unread input fails on a stream port, and APB's reserved data bits are only listed
   if { [dict size $registers] == 0 } {
     puts $report "$name: no register found"
-    dict set groups $group fail 1
+    if { $group == "stream" } {
+      set unread_stream 1
+    }
     continue
   }
   puts $report [format "%-16s %-6s %5d %8.1f %7.1f %6d  %s" $name [expr { $input ? "in" : "out" }] \
@@ -151,14 +155,11 @@ foreach group {stream apb} {
     continue
   }
   set summary [dict get $groups $group]
-  if { [dict exists $summary fail] } {
-    set failed 1
-  }
   set line [format "%s: %d ports, %d over %.0f um, farthest %.1f um (%s), worst slack %.1f ps (%s)" $group \
     [dict get $summary ports] [dict get $summary over] $limit [dict get $summary worst] [dict get $summary worst_port] \
     [dict get $summary slack] [dict get $summary slack_port]]
   if { $group == "stream" } {
-    if { [dict get $summary over] > 0 || [dict exists $summary fail] } {
+    if { [dict get $summary over] > 0 || $unread_stream } {
       append line " FAIL"
       set failed 1
     } else {

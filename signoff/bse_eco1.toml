@@ -1,17 +1,20 @@
 include = "signoff/bse.limits.toml"
-design = "design.json"
+# the released RTL and testbench with the patches of eco/, copied and patched by make
+design = "build/eco1/design.json"
 
-# release 1.1: the ECO on release 1.0's final layout, which make rebuilds from the same netlist
+# release 1.1: the ECO on release 1.0's final layout, which make rebuilds; the patched RTL synthesized alone
+# stands for the ECO's netlist in the equivalence
 [files]
-synth = "build/bse/synth/bse.v"
+synth = "build/eco1/synth/bse.v"
 def = "build/eco1/final/bse.def"
 gds = "build/eco1/final/bse.gds"
 
-# the ECO moves, copies and buffers cells and reroutes their nets; ports, pins, outline and logic stay as in 1.0
+# the ECO adds the new reset stage and its copies at the ports, moves and buffers cells and reroutes their nets;
+# ports, pins and outline stay as in 1.0
 [frozen]
 start = "build/bse/final/bse.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-reason = "the registers of the stream ports move to their pins with their clock gates and the gates between, the last stage of the core reset synchroniser and its bypass gate are copied at est_tready and res_tvalid, and clock buffers are copied for the moved clock pins"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the RTL patch adds registers, so the logic changes; the stream port registers move to their pins with their clock gates and the gates between, and clock buffers are copied for the moved clock pins"
 
 # what the ECO changed, recorded
 [[goal]]
@@ -87,7 +90,7 @@ output_ns = [0.0, 4.0]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core reset, synchronised by two flops in clk_core"
+reason = "core reset, synchronised by two flops in clk_core and applied one register stage later"
 
 [[crossing]]
 scheme = "reset"

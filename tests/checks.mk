@@ -12,14 +12,15 @@ SCAN_SHIFT_DIR ?= build/scan_shift
 SCAN_CHAINS ?= $(FLOW_CTS)/scan_chains.txt
 SCAN_ODB ?= $(FLOW_FINAL)/bse.odb
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_RTL_FILES ?= $(CHECK_RTL_FILES)
 
 # four-state reset runs from an unknown start, on the RTL and on a netlist, the synthesized one unless told
 reset-x: reset-x-rtl reset-x-netlist
 
-reset-x-rtl: $(CHECK_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
+reset-x-rtl: $(RESET_X_RTL_FILES) $(RESET_X_SOURCES) $(RESET_X_GATE)
 	mkdir -p $(RESET_X_DIR)/rtl
 	$(RESET_X_PROBES) --out $(RESET_X_DIR)/rtl/reset_x_flags.svh
-	printf '%s\n' $(CHECK_RTL_FILES) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/rtl tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
+	printf '%s\n' $(RESET_X_RTL_FILES) $(RESET_X_GATE) $(KIT_MEMORIES) +incdir+$(RESET_X_DIR)/rtl tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/rtl.f
 	set -e; for order in $(RESET_X_ORDERS); do \
 	  $(SIM) -f $(RESET_X_DIR)/rtl.f --top reset_x_tb --seed 1 +order=$$order > $(RESET_X_DIR)/rtl_$$order.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; exit 1; }; \
 	  grep -q 'RESET-X PASS' $(RESET_X_DIR)/rtl_$$order.log; grep RESET-X $(RESET_X_DIR)/rtl_$$order.log; done
