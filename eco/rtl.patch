@@ -66,11 +66,11 @@
    logic         ready_q;
    logic         port_load;
    logic         port_valid_q;
-@@ -79,8 +83,15 @@
+@@ -79,9 +83,16 @@
    logic [2:0]   cause_next;
    logic         write;
  
-+  // copy of the core reset stage at the port
++  // copy of the core reset stage at the port, which masks the pin alone
 +  always_ff @(posedge clk) begin
 +    port_rst_q <= rst_sync;
 +  end
@@ -79,10 +79,12 @@
 +
    // port registers and skid buffer
 -  assign est_tready = ready_q & ~rst;
+-  assign port_load = est_tvalid & est_tready;
 +  assign est_tready = ready_q & ~port_rst;
-   assign port_load = est_tvalid & est_tready;
++  assign port_load = est_tvalid & ready_q & ~rst;
  
    assign head_valid = skid_valid_q | port_valid_q;
+   assign head_data = skid_valid_q ? skid_data_q : port_data_q;
 --- a/rtl/bse_writer.sv
 +++ b/rtl/bse_writer.sv
 @@ -2,6 +2,8 @@
@@ -94,11 +96,41 @@
    input  logic        res_push,
    input  logic [63:0] res_data,
    input  logic        res_last,
-@@ -71,11 +73,21 @@
+@@ -19,6 +21,7 @@
+   logic gate_enable;
+   logic gclk;
+   logic [3:0] count;
++  logic valid_out;
+ 
+   assign gate_enable = rst || res_push || active;
+ 
+@@ -26,7 +29,7 @@
+     if (rst) begin
+       active <= 1'b0;
+     end else begin
+-      active <= res_push || count != 4'd0 || res_tvalid || subband_done;
++      active <= res_push || count != 4'd0 || valid_out || subband_done;
      end
    end
  
-+  // copy of the core reset stage at the port
+@@ -44,10 +47,10 @@
+   logic             advance;
+   logic             pop;
+ 
+-  assign advance = !res_tvalid || res_tready;
++  assign advance = !valid_out || res_tready;
+   assign pop = advance && count != 4'd0;
+   assign res_room = count == 4'd0;
+-  assign res_pending = count != 4'd0 || res_tvalid;
++  assign res_pending = count != 4'd0 || valid_out;
+ 
+   always_ff @(posedge gclk) begin
+     if (res_push) begin
+@@ -71,11 +74,22 @@
+     end
+   end
+ 
++  // copy of the core reset stage at the port, which masks the pin alone
 +  logic port_rst_q;
 +  logic port_rst;
 +
@@ -113,7 +145,17 @@
    logic valid_q;
  
 -  assign res_tvalid = valid_q & ~rst;
++  assign valid_out = valid_q & ~rst;
 +  assign res_tvalid = valid_q & ~port_rst;
  
    always_ff @(posedge gclk) begin
      if (rst) begin
+@@ -85,7 +99,7 @@
+       if (advance) begin
+         valid_q <= count != 4'd0;
+       end
+-      subband_done <= res_tvalid && res_tready && res_tlast;
++      subband_done <= valid_out && res_tready && res_tlast;
+     end
+   end
+ 

@@ -192,12 +192,20 @@ set synchronised [[$bypass findITerm Y] getNet]
 
 # the mask gate of each port: the first gate behind it that is not a buffer, and its pin on the reset
 set masks [dict create]
+set pin_sides [dict create]
 foreach name {est_tready res_tvalid} {
   set net [[$block findBTerm $name] getNet]
   set gate [[output_term_of_net $net] getInst]
+  set pin_side ""
   while { [is_buffer $gate] } {
-    set gate [[output_term_of_net [[$gate findITerm A] getNet]] getInst]
+    set pin_side [$gate findITerm A]
+    set gate [[output_term_of_net [$pin_side getNet]] getInst]
   }
+  if { $pin_side == "" } {
+    note $summary "$name: no buffer between the mask and the pin"
+    exit 1
+  }
+  dict set pin_sides $name $pin_side
   foreach term [$gate getITerms] {
     if { [$term isOutputSignal] || [$term getNet] == "NULL" || [[$term getNet] isSpecial] } {
       continue
@@ -234,15 +242,24 @@ $inverter setLocation {*}[$bypass getLocation]
 $inverter setPlacementStatus PLACED
 set functional [list $inverter $core_stage $core_bypass]
 
-# each port's copy of the stage and its own gate drive the mask
+# each port's copy of the stage and its own gate drive a copy of the mask, which drives the pin alone; the unit's
+# own logic keeps the mask on the core reset
 foreach {name stage_name} $::env(ECO_PORT_STAGES) {
   set stage [add_stage $stage_name $reset_hold $stage_data]
   set port_bypass [add_bypass "[$bypass getName]_$name" $bypass $hold_net $stage]
   set term [dict get $masks $name]
-  $term disconnect
-  $term connect [[$port_bypass findITerm Y] getNet]
-  lappend functional $stage $port_bypass
-  note $summary "$name: mask [[$term getInst] getName]/[[$term getMTerm] getName] on $stage_name"
+  set mask [$term getInst]
+  set mask_copy [odb::dbInst_create $block [$mask getMaster] "[$mask getName]_$name"]
+  connect_like $mask_copy $mask [$term getNet] [[$port_bypass findITerm Y] getNet]
+  set mask_net [odb::dbNet_create $block "[$mask getName]_${name}_out"]
+  [$mask_copy findITerm Y] connect $mask_net
+  $mask_copy setLocation {*}[$mask getLocation]
+  $mask_copy setPlacementStatus PLACED
+  set pin_side [dict get $pin_sides $name]
+  $pin_side disconnect
+  $pin_side connect $mask_net
+  lappend functional $stage $port_bypass $mask_copy
+  note $summary "$name: [$mask_copy getName] masks the pin with $stage_name"
 }
 foreach inst $functional {
   mark_nets $inst
