@@ -5,7 +5,17 @@ Every change of the architecture is reviewed before design work on it starts. Th
 against the requirements by reviewers who had no part in it, who work concrete cases through it
 and report only faults that they can show with a failing case. The plan is then fixed, and the
 document Tilefish-BSE specification contains every fix below. Findings R1 to R7 come from the
-review of the first plan, and R8 to R11 from the review of the revised plan.
+review of the first plan, R8 to R11 from the review of the revised plan, and R12 to R14 from the
+review of the reset stage of release 1.1 (``eco/rtl.patch``), which changes when ``est_tready``
+and ``res_tvalid`` fall at a core reset. That reviewer had the requirements, the specification,
+the interface document and the patch, ran a directed simulation and an elaboration of their own,
+and found the reset timing, the minimum lengths, the 127-cycle wait, the handshakes, test mode,
+scan, the clock gates and the crossings sound with the patch.
+
+Release 1.1 also amends the specification's rule of a register next to every port: it gives the
+rule a number (20 um) and leaves out APB and ``irq``. Their paths keep more than 4 ns of slack
+against the 4.5 ns budgets, so the distance to the register file costs wire alone, and the APB
+data inputs meet several hundred configuration registers, which cannot stand at the pins.
 
 The last column names the testbench run (by its plusarg) or the flow run that covers each
 finding. The model's self-test also covers R1 and R5 on the model alone.
@@ -118,3 +128,32 @@ finding. The model's self-test also covers R1 and R5 on the model alone.
        side can lose an event in transfer but never makes one.
      - test=errors (back-to-back events, events at random pclk phases), test=resets (either
        reset during an event transfer)
+   * - R12
+     - The reset stage and its two port copies have the same input, clock and no enable. A flat
+       synthesis that merges equal registers keeps one of them, which then drives the whole
+       core reset and both masks and cannot stand at two pins 245 um apart.
+     - high
+     - None needed in this flow. Synthesis keeps every register by name (register policy keep),
+       and the patched netlist holds ``rst_stage_q``, ``u_ingest.port_rst_q`` and
+       ``u_writer.port_rst_q``. The ECO builds the same three cells into the database.
+     - make port-check (both copies within 7 um of their pins, run eco1-5), the sign-off
+       equivalence and RTL checks of the ECO's netlist
+   * - R13
+     - ``ready_q`` drives ``est_tready`` from about 145 um, and a distance measured to the
+       nearest register would hide it once the mask's copy stands at the pin.
+     - high
+     - The ECO moves ``ready_q`` with the copy to the pin, and the distance check takes the
+       farthest of all registers that drive an output or that an input meets.
+     - make port-check (``ready_q`` 6.6 um, ``valid_q`` 8.4 um, run eco1-5), make
+       port-check-fails on the 1.0 layout
+   * - R14
+     - The test-mode multiplexer between each copy and its mask gate keeps a structural leg
+       from the synchronizer, about 140 um away, to the pin, and its functional leg cannot be
+       tested in test mode.
+     - medium
+     - None. The functional constraints hold ``test_mode`` at 0, so the leg is not timed in
+       func, and in the layout the multiplexer's test leg takes ``core_rst_n`` and
+       ``test_mode`` themselves. The bypass stays because test mode must reset the ports from
+       the first edge, which the bench checks. Stuck-at faults of the deselected leg are
+       untestable, as for every reset bypass; no capture mode is constrained.
+     - signoff slack items of both modes (ECO configuration), test=test_mode, make port-check

@@ -180,7 +180,7 @@ reset, every clock gate enable and unit flag was known once both resets had ende
 ``est_tready`` rose within the run's bound of 1.5 us.
 
 A core reset alone clears the estimate and result streams. ``est_tready`` and ``res_tvalid`` are 0
-from the second clk_core edge after ``core_rst_n`` falls. Subbands in flight and results waiting in
+from the third clk_core edge after ``core_rst_n`` falls (the second in release 1.0). Subbands in flight and results waiting in
 the FIFO are lost, and the rest of a frame cut by the reset arrives as a new frame, which is
 discarded and reported by one ERROR beat. The APB registers and ERROR are kept. The committed
 configuration is transferred again after the reset, and configuration writes return ``apb_pslverr``

@@ -101,7 +101,8 @@ Flow control
 
 ``est_tready`` is 0 in these cases, and can be 0 in any cycle:
 
-* from the second clk_core edge after ``core_rst_n`` falls until the core reset has ended,
+* from the third clk_core edge after ``core_rst_n`` falls until the core reset has ended (the
+  second in release 1.0),
 * after a core reset, until a configuration has been staged in clk_core,
 * while neither estimate bank is free, because both hold subbands that accumulation has not
   finished reading.
@@ -249,11 +250,11 @@ Resets
 item                core_rst_n alone                       presetn alone
 ==================  =====================================  =====================================
 minimum length      8 clk_core cycles                      4 pclk cycles
-est_tready          0 from the second clk_core edge        0 from at most 2 pclk and 4 clk_core
+est_tready          0 from the third clk_core edge         0 from at most 2 pclk and 4 clk_core
                     after the fall, until a configuration  edges after the fall, until the reset
                     is staged after the rise, at least     configuration is staged after the
                     127 clk_core cycles later              rise
-res_tvalid          0 from the second clk_core edge        unaffected
+res_tvalid          0 from the third clk_core edge         unaffected
                     after the fall until after the rise
 subbands in flight  lost, results in the FIFO included     continue with their snapshots
 staged set          lost, the committed set is             dropped, the reset values are
@@ -270,6 +271,11 @@ APB registers       kept                                   reset values, committ
 apb_pready          1                                      0 while the reset is applied
 irq                 follows ERROR                          0
 ==================  =====================================  =====================================
+
+In release 1.0 ``est_tready`` and ``res_tvalid`` fell from the second clk_core edge after the fall
+of ``core_rst_n``, and the clk_core domain left reset one edge earlier. Release 1.1 applies the core
+reset one register stage after its synchronizer, so that both ports take their masks from copies
+of that stage at their pins.
 
 With both resets together, every register returns to its reset value. After both end, the reset
 configuration is transferred and ``est_tready`` rises. At power-up the resets may come in either

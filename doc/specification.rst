@@ -357,24 +357,28 @@ core_hold, apb_hold            two-flop synchronizers of a register level: each 
 =============================  ======================================================================
 
 Both resets are active low. Each is synchronized by two flops in its own domain and applied
-synchronously. The synchronized reset also forces every clock gate of its domain open, so every
-register with a reset sees clock edges during reset. In ``test_mode`` each synchronizer output is
-taken straight from its port.
+synchronously. The core reset is applied from one further register stage (``rst_stage_q``), and
+copies of that stage in ingest and the writer stand at the ``est_tready`` and ``res_tvalid`` pins
+and drive their masks. A copy of the synchronizer's own last stage would make its first stage feed
+more than one flip-flop. The stage and its copies came with release 1.1 (``eco/rtl.patch``). The synchronized reset also forces every clock gate of its domain open, so every
+register with a reset sees clock edges during reset. In ``test_mode`` each synchronizer output, the core
+reset and both port masks are taken straight from the reset ports.
 
 =============  ==========================  =======================================================
 reset          minimum length              reason
 =============  ==========================  =======================================================
-core_rst_n     8 clk_core cycles           2 synchronizer cycles, 1 cycle of clock gate latency
-                                           and at most 2 cycles of reset pipeline (registers that
-                                           take their reset value from other registers' reset
-                                           state), 5 in all, with 3 cycles of margin
+core_rst_n     8 clk_core cycles           2 synchronizer cycles, 1 cycle of reset stage, 1 cycle
+                                           of clock gate latency and at most 2 cycles of reset
+                                           pipeline (registers that take their reset value from
+                                           other registers' reset state), 6 in all, with 2 cycles
+                                           of margin
 presetn        4 pclk cycles               2 synchronizer cycles, 1 cycle of clock gate latency
                                            and 1 cycle for the registers
 =============  ==========================  =======================================================
 
 A core reset alone returns every clk_core register to its reset value. Subbands in flight, the
 staged set, pending error events, the subband counter and the results in the FIFO are lost.
-``est_tready`` and ``res_tvalid`` are 0 from the second clk_core edge after ``core_rst_n`` falls
+``est_tready`` and ``res_tvalid`` are 0 from the third clk_core edge after ``core_rst_n`` falls
 until after it rises. The pclk side sees the reset through ``core_hold`` (below) and ends any
 handshake in flight: the configuration request and its delivered flag return to 0, COMMIT_PENDING
 is set (outside an access's setup phase, as for the automatic transfer), and error and counter
@@ -410,8 +414,8 @@ which is applied for at least 4 pclk cycles (40 ns), 56 clk_core cycles.
 After a core reset ends, clk_core waits 127 clk_core cycles (90 ns) before it takes a
 configuration request or starts an error or counter handshake, and it takes none while
 ``apb_hold`` is 1. The wait covers the three pclk cycles in which the pclk side can still act on
-a handshake from before the reset, until it sees ``core_hold``. With 10 cycles of core reset and
-synchronizer, the wait holds for pclk periods up to 30 ns.
+a handshake from before the reset, until it sees ``core_hold``. With 11 cycles of core reset,
+synchronizer and reset stage, the wait holds for pclk periods up to 30 ns.
 
 Modes
 -----
@@ -441,8 +445,8 @@ levels of gating below the root.
 * In pclk, the editable configuration registers have a gate that opens for a configuration
   write or the reset, and the committed copy a gate that opens in the cycle that loads it and
   while ``presetn`` is applied, when the copy follows the editable registers to their reset values.
-* The reset synchronizers, the synchronizers of the crossings and the gate-enable registers are
-  never gated. In clk_core, a gate's enable comes from a register on the ungated clock or from a
+* The reset synchronizers, the core reset stage and its two copies, the synchronizers of the
+  crossings and the gate-enable registers are never gated. In clk_core, a gate's enable comes from a register on the ungated clock or from a
   signal registered one cycle ahead of the first load. In pclk, the two enables are decoded from
   the APB access, which leaves most of the 10 ns period.
 * A lane's operand registers load only valid samples of a live pass for that lane, so the
@@ -470,7 +474,18 @@ pays for the lead.
 The critical paths are the broadcast from the channels to the lanes and the accumulator feedback.
 Both have a register at each end and nothing else in the cycle. Port budgets refer to the mean
 clock arrival at the registers. The stream inputs have 285 ps and the stream outputs 355 ps, and
-APB and ``irq`` have 4.5 ns each way. Every stream and APB port meets a register next to its pin.
+APB and ``irq`` have 4.5 ns each way.
+
+Every stream port meets its registers next to its pin, so that the neighbours' timing does not
+depend on where the placer puts them. An input's registers are every flip-flop and clock gate
+enable that it reaches within the cycle. An output is driven by registers through at most its reset
+mask gate and the test-mode bypass of the reset, whose register then also stands at the pin. The
+largest distance from the pin to any of these registers, along x plus along y between the pin's
+centre and the cell's centre, is at most 20 um. ``make port-check`` measures it on a layout
+(``scripts/port_distance.tcl``). The rule does not apply to APB and ``irq``. Their paths have
+more than 4 ns of slack against the 4.5 ns budgets in a 10 ns period, so the distance to the
+register file costs wire alone, and APB's data inputs meet several hundred configuration
+registers, which no placement can hold at the pins.
 SLVT cells are held to at most 35% of cells, and flops and clock buffers are LVT.
 
 Floorplan
@@ -541,33 +556,41 @@ Placement by unit
 The placement follows the plan in its main lines. The macro row stands flush with the south edge
 with each channel's logic between its two macros, the lanes fill the north band above the row,
 ingest's data registers stand along the west edge at the estimate pins, and the SINR estimator,
-selection and writer lie to the east, the writer at the result pins. Two units were placed away
-from their pins. Ingest's frame control (bank state, write address and frame checks) stands near
-x = 130 um at the top of the north band, among the lanes, and the registers behind ``est_tuser``,
-``est_tvalid`` and ``est_tready`` follow it. The register file lies in the east half below the
-selection logic, with the store's bank descriptors, and the SINR estimator fills the 28 um strip
-east of the macro row, rather than all of them standing in the north band.
+selection and writer lie to the east, the writer at the result pins. Ingest's frame control (bank
+state, write address and frame checks) stands near x = 130 um at the top of the north band, among
+the lanes. The register file lies in the east half below the selection logic, with the store's
+bank descriptors, and the SINR estimator fills the 28 um strip east of the macro row.
 
-The table gives, for the closure-5 layout, the mean distance from each pin to the nearest
-flip-flop that it meets within the cycle, along x plus along y as ``make unit-picture`` lists it,
-and the worst setup slack at SS from the place-and-route tool's timing of the extracted layout.
+In release 1.0 the registers behind ``est_tuser``, ``est_tvalid`` and ``est_tready`` followed the
+frame control, and the reset masks of ``est_tready`` and ``res_tvalid`` took the synchronizer's
+last stage, about 140 um from their pins. Release 1.1 moves them by an ECO on the routed database
+(``flow/eco_ports.tcl``). The table gives the largest distance from a pin of each group to the
+registers that it meets or that drive it, as ``make port-check`` measures it, and the worst setup
+slack at SS from the place-and-route tool's timing of the extracted layout, for the 1.0 layout
+(closure-5) and the ECO layout (eco1-5).
 
-=================  ===========================  ==================
-port               pin to register, mean        worst slack at SS
-=================  ===========================  ==================
-``est_tdata``      4.6 um                       146.2 ps
-``est_tuser``      119.1 um                     151.7 ps
-``est_tvalid``     155.0 um                     109.6 ps
-``est_tready``     144.8 um                     66.3 ps
-APB inputs         58 to 71 um                  4.26 ns
-=================  ===========================  ==================
+=================  ==============  ==============  =============  =============
+port               1.0 distance    1.1 distance    1.0 slack      1.1 slack
+=================  ==============  ==============  =============  =============
+``est_tdata``      6.2 um          6.2 um          136.7 ps       133.7 ps
+``est_tuser``      137.2 um        15.7 um         142.2 ps       134.8 ps
+``est_tvalid``     157.7 um        16.9 um         100.1 ps       115.8 ps
+``est_tlast``      13.4 um         13.4 um         159.3 ps       166.2 ps
+``est_tready``     153.0 um        6.6 um          72.5 ps        161.5 ps
+``res_tdata``      44.2 um         19.5 um         126.8 ps       113.8 ps
+``res_tlast``      15.5 um         15.5 um         146.1 ps       141.0 ps
+``res_tvalid``     139.1 um        8.4 um          50.8 ps        88.4 ps
+``res_tready``     44.5 um         19.6 um         26.7 ps        11.5 ps
+APB inputs         177.0 um        177.0 um        4.26 ns        4.26 ns
+APB outputs        56.2 um         56.2 um         5.05 ns        5.05 ns
+=================  ==============  ==============  =============  =============
 
-The far stream ports break the rule that every stream port meets a register next to its pin, but
-they keep positive slack. ``est_tvalid`` and ``est_tready`` lose 37 and 80 ps against
-``est_tdata``, and ``est_tready`` has the least slack of the stream ports. ``est_tuser`` keeps
-more than ``est_tdata``, whose short paths carry hold buffers where ``est_tuser`` has wire. The
-APB paths keep more than 4 ns, so the distance costs wire alone. No placement constraint holds
-these registers at their pins, and the flow was not changed for it.
+``est_tvalid`` meets 23 registers, the port's valid and the unit gate's enable register among them
+and 21 clock gates of the data registers, which now stand at the pin and drive their registers
+along the west edge through a buffer each. ``res_tready`` meets the writer's count, pointers and
+valid and 11 clock gates, and keeps the least slack of the stream ports. Its registers now stand
+within 20 um of the pin, but the ECO repaired the moved paths to 15 ps alone, where the flow of
+release 1.0 kept 20.
 
 Power grid
 ----------

@@ -57,8 +57,9 @@ Other checks run in every cycle as immediate assertions:
 
 * ``res_tvalid``, ``res_tdata`` and ``res_tlast`` hold while ``res_tvalid`` is 1 and
   ``res_tready`` is 0,
-* ``est_tready`` and ``res_tvalid`` are 0 from the second clk_core edge after ``core_rst_n``
-  falls, and ``est_tready`` is still 0 in the first two edges after it rises,
+* ``est_tready`` and ``res_tvalid`` are 0 from the third clk_core edge after ``core_rst_n``
+  falls, and ``est_tready`` is still 0 in the first three edges after it rises (the second and
+  the first two with the bench of release 1.0; ``eco/tb.patch`` moves both by one edge),
 * ``apb_pready`` is 0 while the synchronized APB reset is applied and 1 otherwise, and ``irq``
   is 0 during the APB reset,
 * no control output of either stream, ``irq`` or ``apb_pslverr`` is unknown after reset,

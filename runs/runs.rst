@@ -163,6 +163,51 @@ the design area with the macros, and utilization is over the core.
      - 0
      - 28,260
      - memory clock BUFx8, closure layout
+   * - eco1-1
+     - ECO, placement
+     - -574.2
+     - -31,069
+     - -150.2
+     -
+     -
+     -
+     - path cells from the start point only
+   * - eco1-2
+     - ECO, placement
+     - +22.3
+     - 0
+     - +9.1
+     -
+     -
+     -
+     - repair of failing paths alone
+   * - eco1-3
+     - ECO, GDS
+     - +15.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - no copy of the synchronizer stage
+   * - eco1-4
+     - ECO, GDS
+     - +15.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - reset stage by RTL patch
+   * - eco1-5
+     - ECO, GDS
+     - +10.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 28,320
+     - release 1.1 layout
 
 syn-lanes
 ---------
@@ -526,3 +571,77 @@ The figures come from ``make reset-x``, ``make reset-x-fails`` and ``make reset-
 commit a9c0240 and its synthesized netlist. The bench passed on 8245cb2 (``signoff run --only
 lock,design,bench``, 15 of 15 runs). The sign-off mutant check was not rerun for this record; its
 figures are those of the whole runs in runs/signoff.rst.
+
+eco1-1 to eco1-5
+----------------
+
+Release 1.1 moves the registers of the stream ports to their pins by an ECO on release 1.0's
+final database (``flow/eco_ports.tcl``, ``make eco1``). The script finds by timing query, with
+``scan_en`` and ``test_mode`` held at 0, every cell on a path between a stream port and its
+registers, moves each that stands more than 16 um from the pin's point to the pin, legalizes only
+what moved, repairs on the placement and then on the extracted routes, and reroutes the changed
+nets. A whole run takes about 1.5 minutes. ``make port-check`` measures the farthest register
+of each stream port (``scripts/port_distance.tcl``) and fails on the 1.0 layout with 37 ports over
+20 um, up to 157.7 um (``est_tvalid``).
+
+eco1-1 took the cells of each path from the tool's path object, whose pins run back through the
+clock network. The clock buffers above the port registers went to the pins with them, the
+latency of clk_core grew by 100 ps, and setup read -574.2 ps before repair. The path cells are now
+taken from the start point on.
+
+eco1-2 repaired 57 failing ends, but the placement-based repair sized all cells together for
+slack and area (33,551 resized, 27,398 of them to another Vt) and rebuilt two cones of logic:
+13,625 cells changed. The repair commands now stand in a hook (``tools/eco_repair.tcl``) that
+keeps the logic, changes only cells of failing paths and moves no cell that met. The ECO then
+changed 246 cells in its placement repair and about 610 in its first routed round.
+
+eco1-3 copied the synchronizer's last stage at the ``est_tready`` and ``res_tvalid`` pins for
+their masks. Along the way the clock of the moved cells was settled. Hung on the nearest leaf,
+21 clock gates overloaded it: insertion 422.9 ps and skew 148 ps. Copies of the leaf buffers,
+driven from the same net, brought 381.3 ps and 106.5 ps. Clock gates whose registers stay 20 to
+70 um away now drive them through a buffer and take their clock one level higher (345.5 ps,
+78.9 ps), the writer's gates from the net above their leaf (337.1 ps, 64.0 ps), and cells already
+within 16 um of their pin's point stay (324.5 ps, 52.0 ps). The sign-off checks of that layout
+then failed (``--only frozen,equiv,rtl,crossings,structure``)::
+
+    FAIL  crossings    11 of 12 items passed, 136 s
+        fail reset/core_rst_n: core_rst_n to u_core_reset.meta_q: stage 1 of 2 (u_core_reset.meta_q)
+        must feed one flip-flop of its own clock and nothing else, and feeds u_core_reset.hold_q,
+        u_core_reset.hold_q$_DFF_P__est_tready, u_core_reset.hold_q$_DFF_P__res_tvalid
+    FAIL  frozen       ... fail logic: 226 changes
+
+eco1-4 (commit 402955c) left the masks on the synchronizer. Every other stream port came within
+20 um, and ``est_tready`` and ``res_tvalid`` stayed at 144.8 and 139.1 um, listed as open. A
+synchronizer of its own at each pin was not tried: two synchronizers of one asynchronous reset
+can leave reset a cycle apart, and ``est_tready`` would then accept a beat in the first cycle of
+the core's reset.
+
+eco1-5 carries the RTL patch ``eco/rtl.patch``. The core reset acts one register stage after its
+synchronizer, and ingest and the writer hold copies of that stage, which mask their pins alone
+while the units' own logic keeps the core reset. The ECO script builds the same change into the
+database first (9 cells). The first form of the patch masked the units' own logic with the copies
+too, and the equivalence of the ECO's netlist failed on ``u_store.core_busy``,
+``u_writer.subband_done`` and ``u_writer.valid_q``, whose cones in the 1.0 netlist take the core
+reset directly. The port behaviour changed by one clk_core edge, so the released bench failed in
+five runs ("est_tready is not 0 during core reset") and ``eco/tb.patch`` moves its core reset
+edges by one. The patch was reviewed (R12 to R14 in the review table).
+
+=======================================  ===============  ===============
+item (SS, flow timing)                   1.0 closure-5    1.1 eco1-5
+=======================================  ===============  ===============
+stream ports over 20 um                  37               0
+farthest stream register                 157.7 um         19.6 um
+``est_tready`` / ``res_tvalid`` slack    72.5 / 50.8 ps   110.8 / 100.3 ps
+``res_tready`` slack                     26.7 ps          13.6 ps
+setup WNS / hold WNS                     +24.6 / +9.3 ps  +10.4 / +10.1 ps
+clk_core insertion max / mean            324.5 / 303.0    324.5 / 303.5
+clk_core skew, all sinks                 49.6 ps          52.0 ps
+router violations                        0                0
+design area                              28,260 um^2      28,320 um^2
+=======================================  ===============  ===============
+
+Setup fell to +10.4 ps because the ECO's repair aims 15 ps above the period where the flow aimed
+20, and the rounds stop once the worst path is 5 ps clear. The worst path runs from
+``port_user_q[3]``, now at the west edge, through the frame checks to a clock gate of the frame
+control near x = 130 um, whose clock arrives at 164 ps against 319 ps at the register.
+
