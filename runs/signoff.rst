@@ -1,8 +1,9 @@
 Sign-off runs
 =============
 
-These are the whole runs of the sign-off command, ``signoff run signoff/bse.toml``, on a layout
-rebuilt from a clean build folder. The lines below are excerpts of the command's output and of
+These are the whole runs of the sign-off command, ``signoff run signoff/bse.toml`` for release 1.0
+and ``signoff run signoff/bse_eco1.toml`` for release 1.1, on layouts rebuilt from the committed
+scripts. The lines below are excerpts of the command's output and of
 ``build/signoff/report.json``. ``runs/signoff.csv`` holds the main figures of the last run, as
 the command wrote them with ``--record``.
 
@@ -204,7 +205,7 @@ clone's folder, which has no locked copy beside it; on the working repository it
 
 signoff-6, ``make signoff``, 65 minutes for the layout, views and sign-off command::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone had no locked copy to compare with)
     PASS  rebuilt      3 of 3 items passed, 1 s
     PASS  slack        36 of 36 items passed, 376 s
     PASS  equiv        6 of 6 items passed, 965 s
@@ -249,3 +250,19 @@ metrics`` (SLVT 16.9%, gated flops 99.2%, starting utilization 63.1%), ``make po
 quarter 33.7%), ``make scan-shift`` (8 chains, 2,298 shifts), ``make reset-x`` (three orders on
 the RTL and the netlist, and the two negative cases), and ``make views-check`` (the views
 equivalent to the RTL). The whole target took 104 minutes with the release run beside it.
+
+signoff-8: release 1.0's configuration on its rebuilt layout, commit 10c8ea9
+---------------------------------------------------------------------------
+
+``make signoff-1.0`` (``signoff run signoff/bse.toml -j 6``, 74 minutes) ran on the 1.0 layout of
+the working build folder, which the committed 1.0 scripts had built, and which is the start of the
+ECO of release 1.1. It passed with the figures of signoff-5, the lock and the record included::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 2350 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    figures: ... die_area_um2=42142 ... power_mw=124.74 period_ns=0.709 setup_slack_ns=0.032493
+    hold_slack_ns=0.007722 ... subband_cycle_excess=20
+
