@@ -18,3 +18,22 @@ bse,subband_cycle_excess,20
 bse,synth_cells,73629
 bse,timed_endpoints,71118
 bse,wire_length_um,646840
+bse_eco1,bench_cycles,141427
+bse_eco1,bench_lanes,8
+bse_eco1,bench_slot_end_ns,101290
+bse_eco1,bench_slot_start_ns,1018
+bse_eco1,bench_subband_cycles,4372
+bse_eco1,cell_area_um2,14104.2
+bse_eco1,core_area_um2,40351.8
+bse_eco1,die_area_um2,42141.6
+bse_eco1,excepted_endpoints,3382
+bse_eco1,exceptions,56
+bse_eco1,hold_slack_ns,0.009106
+bse_eco1,max_delays_ns,0.709
+bse_eco1,period_ns,0.709
+bse_eco1,power_mw,124.857
+bse_eco1,setup_slack_ns,0.0162
+bse_eco1,subband_cycle_excess,20
+bse_eco1,synth_cells,72960
+bse_eco1,timed_endpoints,71124
+bse_eco1,wire_length_um,654192

@@ -266,3 +266,78 @@ ECO of release 1.1. It passed with the figures of signoff-5, the lock and the re
     figures: ... die_area_um2=42142 ... power_mw=124.74 period_ns=0.709 setup_slack_ns=0.032493
     hold_slack_ns=0.007722 ... subband_cycle_excess=20
 
+
+signoff-9: release 1.1, ``make signoff`` in a clean clone of commit 6c244e7
+----------------------------------------------------------------------------
+
+The first whole run of ``signoff/bse_eco1.toml`` rebuilt release 1.0 and the ECO from a clean
+clone and ran the command on the ECO's layout (77 minutes for the target, of which 70 in the
+command). Every check of the layout passed, and the record failed, since ``runs/signoff.csv`` had
+no rows for the new configuration yet::
+
+    PASS  frozen       4 of 4 items passed, 306 s
+    PASS  slack        36 of 36 items passed, 322 s
+    PASS  mutants      2 of 2 items passed, 4202 s
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for bse_eco1: run once with --record, and commit it
+    SIGNOFF FAIL bse_eco1 (not signed off): 29 passed; failed: record; not applicable: lock, antenna, levels, faults
+
+The clone had no locked copy to compare, so the lock check did not apply there. ``make signoff``
+stops at the command's failure, so the project's own checks were run after it in the same clone
+with ``make own-checks-1.1`` (45 minutes), and all passed with their negative cases:
+
+==================================  ==========================================================
+own check on the ECO layout         result
+==================================  ==========================================================
+``make clock-check``                clk_core at SS 324.5 ps max, 303.5 ps mean, 52.0 ps skew,
+                                    2 gate levels
+``make metrics``                    SLVT 16.8%, gated flops 99.1%, starting utilization 63.1%
+``make power``                      idle 11.8%, quarter 34.0% of 12.579 mW full load
+``make scan-shift``                 8 chains, 2,298 shifts at 10 ns
+``make reset-x``                    three orders pass on the patched RTL and the ECO netlist,
+                                    both negative cases fail as they must
+``make views-check``                ``views/1.1`` against the ECO layout, the limits and the
+                                    patched RTL (equivalent, with scan_en held at 0)
+``make port-check``                 0 of 214 stream ports over 20 um, farthest 19.6 um
+                                    (res_tready), least slack 13.6 ps (res_tready); on the 1.0
+                                    layout 37 over, farthest 157.7 um (est_tvalid)
+==================================  ==========================================================
+
+signoff-10: release 1.1 with ``--record``, commit 6c244e7
+----------------------------------------------------------
+
+``signoff run signoff/bse_eco1.toml -j 8 --record`` on the ECO layout of the working build folder,
+whose DEF equals the clean clone's, wrote the 19 figures of ``bse_eco1`` to ``runs/signoff.csv``
+(64 minutes). With the lock in place it passed every check::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 220 s
+    PASS  slack        36 of 36 items passed, 1189 s
+    PASS  goals        2 of 2 items passed, 0 s
+            note: cells_added = 714, with no bound
+            note: cells_resized = 171, with no bound
+            note: cells_moved = 163, with no bound
+            note: nets_rerouted = 1744, with no bound
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+========================================  =========================================================
+item                                      signoff-9 and signoff-10 (equal)
+========================================  =========================================================
+setup, func, SS                           +16.2 ps, port_user_q[5] to a clock gate enable
+hold, func and shift, FF                  +9.1 ps
+clk_core latency at SS, skew              282.6 ps mean over the registers, 46.8 ps
+port register skew, clk_core at SS        25.0 ps against 35.5 ps
+static IR drop                            VDD 2.05% (14.4 mV), VSS 1.97% against 3%
+workload power at TT                      124.9 mW
+coverage                                  99.8% of lines, 99.3% of branches
+mutants                                   28 of 30 over all modules, 19 of 20 in control logic
+frozen                                    714 cells added, 0 removed, 171 resized, 163 moved,
+                                          1,744 nets rerouted
+die, placed cells                         42,142 um^2, 86,930
+========================================  =========================================================
+
+Against release 1.0 (signoff-6) the ECO lost 16.3 ps of setup, on a path from the new ingest port
+registers, and gained 1.4 ps of hold. The port register skew rose from 14.7 to 25.0 ps, since the
+port registers now sit on the leaf buffers at the die's edge, and stays inside the limit.
