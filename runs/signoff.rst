@@ -339,5 +339,5 @@ die, placed cells                         42,142 um^2, 86,930
 ========================================  =========================================================
 
 Against release 1.0 (signoff-6) the ECO lost 16.3 ps of setup, on a path from the new ingest port
-registers, and gained 1.4 ps of hold. The port register skew rose from 14.7 to 25.0 ps, since the
-port registers now sit on the leaf buffers at the die's edge, and stays inside the limit.
+registers, and gained 1.4 ps of hold. The port register skew rose from 14.7 to 25.0 ps, within the
+limit. The copies of the reset stage at the pins are the earliest port registers.
