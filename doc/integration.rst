@@ -3,12 +3,16 @@ Tilefish-BSE integration
 
 ``bse`` is the beam SINR estimator of Tilefish-BSE, a flat hard macro in ASAP7. Its datapath and
 both AXI4-Stream ports run on clk_core at 709 ps (1.41 GHz), and its APB port on pclk at 10 ns.
-It holds 86,216 placed cells and twelve SRAM macros (signoff-5). The layout of run closure-5
-passed the whole sign-off run signoff-5 in both modes at every corner. The function, ports and registers
-are specified in the documents Tilefish-BSE specification and Tilefish-BSE interface. The runs
-named here are recorded in the documents Tilefish-BSE runs and Sign-off runs.
+This document describes release 1.1. Its layout is release 1.0's (run closure-5, built by ``make
+layout`` from commit d7062fd and signed off in signoff-5) with the ECO of release 1.1 (run eco1-5,
+``make eco1``), which moves the registers of the stream ports to their pins and adds the reset
+stage of the RTL patch ``eco/rtl.patch``. It holds 86,930 placed cells (signoff-10) and twelve SRAM
+macros. The function, ports and registers are specified in the documents Tilefish-BSE specification
+and Tilefish-BSE interface. The runs named here are recorded in the documents Tilefish-BSE runs and
+Sign-off runs.
 
-The chip receives the views below, which ``make views`` writes from the final layout. The document
+The chip receives the views below, which ``make views-1.1`` writes from the ECO's layout into
+``build/views_1.1`` (``make views`` writes release 1.0's into ``build/views``). The document
 Tilefish-BSE hand-off views describes them and their check.
 
 ===================  ================================  ============================================
@@ -80,14 +84,14 @@ between early and late, and leaves the SRAMs out. The port budgets count from th
 ===================================================  ==========  ==========  ========  ==========
 figure at SS                                         clk_core    pclk        limit     run
 ===================================================  ==========  ==========  ========  ==========
-insertion delay, latest sink (flow)                  324.5 ps    202.6 ps    380 ps    closure-5
-insertion delay, mean over all sinks (flow)          303.0 ps    198.2 ps              closure-5
-insertion delay, earliest sink (flow)                274.8 ps    190.6 ps              closure-5
-skew over all sinks (flow)                           49.6 ps     12.0 ps     60 ps     closure-5
-insertion delay, mean over the registers (sign-off)  282.3 ps    182.9 ps              signoff-5
-skew over the registers (sign-off)                   41.1 ps     not given   60 ps     signoff-5
-largest offset of a port register from that mean     14.7 ps     4.8 ps      35.5 ps   signoff-5
-levels of clock gating                               2           1           2         closure-5
+insertion delay, latest sink (flow)                  324.5 ps    202.6 ps    380 ps    eco1-5
+insertion delay, mean over all sinks (flow)          303.5 ps    198.2 ps              eco1-5
+insertion delay, earliest sink (flow)                272.5 ps    190.6 ps              eco1-5
+skew over all sinks (flow)                           52.0 ps     12.0 ps     60 ps     eco1-5
+insertion delay, mean over the registers (sign-off)  282.6 ps    182.9 ps              signoff-9
+skew over the registers (sign-off)                   46.8 ps     not given   60 ps     signoff-9
+largest offset of a port register from that mean     25.0 ps     4.8 ps      35.5 ps   signoff-9
+levels of clock gating                               2           1           2         eco1-5
 ===================================================  ==========  ==========  ========  ==========
 
 The design target of the specification for the clk_core insertion delay is 340 ps. The SRAM
@@ -97,18 +101,22 @@ earliest sinks. At FF the flow's clock report (``make clock-check``) and the sig
 ===================================================  ==========  ==========  ==========
 figure at FF                                         clk_core    pclk        run
 ===================================================  ==========  ==========  ==========
-insertion delay, latest sink (flow)                  195.4 ps    127.9 ps    closure-5
-insertion delay, mean over all sinks (flow)          182.6 ps    123.3 ps    closure-5
-skew over all sinks (flow)                           30.3 ps     11.5 ps     closure-5
-insertion delay, mean over the registers (sign-off)  171.3 ps    114.6 ps    signoff-5
-largest offset of a port register from that mean     8.6 ps      4.7 ps      signoff-5
+insertion delay, latest sink (flow)                  195.4 ps    127.9 ps    eco1-5
+insertion delay, mean over all sinks (flow)          183.0 ps    123.3 ps    eco1-5
+skew over all sinks (flow)                           30.3 ps     11.5 ps     eco1-5
+insertion delay, mean over the registers (sign-off)  171.5 ps    114.6 ps    signoff-9
+largest offset of a port register from that mean     14.2 ps     4.7 ps      signoff-9
 ===================================================  ==========  ==========  ==========
+
+The largest offset at SS is that of the copies of the core reset stage at the ``est_tready`` and
+``res_tvalid`` pins, which hang on the leaf buffers nearest the pins and see the clock 25 ps ahead
+of the mean (12 to 15 ps in release 1.0, signoff-5).
 
 The specification caps clk_core insertion delay at 380 ps at SS, and the block's neighbours can
 be balanced to that cap. The port budgets count from the mean arrival at the block's registers,
-however, which was 282.3 ps at SS (signoff-5). A chip register that sees clk_core later than that
+however, which was 282.6 ps at SS (signoff-9). A chip register that sees clk_core later than that
 mean loses the difference from the input budget and from the hold margin of the block's outputs,
-and gains it on the output budget. At 380 ps the difference is 97.7 ps at SS. The timing models
+and gains it on the output budget. At 380 ps the difference is 97.4 ps at SS. The timing models
 carry the block's own latency at each corner.
 
 Port timing
@@ -136,15 +144,16 @@ scan_out[7]                                                 pclk      out       
 every port but the clocks, resets, scan_en and test_mode    both      in and out  4.0 ns      shift
 ==========================================================  ========  ==========  ==========  ======
 
-Every stream and APB port meets a register, and the registers at the ports lie within 14.7 ps
-of the mean clock arrival (signoff-5). Not every one of those registers stands next to its pin:
-the placer put the ``est_tuser``, ``est_tvalid`` and ``est_tready`` registers 119 to 155 um from
-their pins and the APB registers 58 to 71 um on average from theirs (specification, section
-Floorplan, run closure-5), so
-the wire to them lies inside the block's share of the budget. The budgets were signed off in
-signoff-5 with every input driven by a BUFx2_ASAP7_75t_R, the clocks by a BUFx4_ASAP7_75t_R and
-4 fF on every output. That run read setup at +32.5 ps at SS in the functional mode and hold at
-+7.7 ps at FF in both modes.
+Every stream port meets its registers within 20 um of its pin in release 1.1, measured from the
+pin to the farthest register that an input reaches or that drives an output, clock gate enables
+included (``make port-check``, largest 19.6 um at ``res_tready``, run eco1-5). ``est_tready`` and
+``res_tvalid`` are driven through their reset mask gate alone, whose reset comes from a copy of
+the core reset stage at the pin. In release 1.0 the ``est_tuser``, ``est_tvalid`` and
+``est_tready`` registers stood 119 to 158 um from their pins. The APB registers stand up to 177 um
+from their pins, which the specification allows for APB, whose paths keep more than 4 ns of
+slack. The budgets were signed off in signoff-9 and signoff-10 with every input driven by a
+BUFx2_ASAP7_75t_R, the clocks by a BUFx4_ASAP7_75t_R and 4 fF on every output. Those runs read
+setup at +16.2 ps at SS in the functional mode and hold at +9.1 ps at FF in both modes.
 
 core_rst_n and presetn are asynchronous to their clocks. Each enters a two-flop synchronizer, and
 its wire inside the block is bounded to 709 ps, so the chip can drive it from any clock or none.
@@ -173,19 +182,20 @@ at a period of 30 ns or less. Each reset also clears the other domain's side of 
 so the reset that comes second clears both sides. Until both domains have been reset, the
 outputs of the domain not yet reset are undefined, and ERROR may hold bits that a core not yet
 reset reported. Once both resets have ended, the reset configuration is transferred to clk_core
-and ``est_tready`` rises. The four-state reset run (``make reset-x``, run reset-3) applied both
-resets at their minimum lengths in three orders (together, core first and APB first) on the RTL
-and on the synthesized netlist. In every order the control outputs were known after their own
+and ``est_tready`` rises. The four-state reset run (``make reset-x``) applied both resets at their
+minimum lengths in three orders (together, core first and APB first), in run reset-3 on the RTL
+and the synthesized netlist, and for release 1.1 on the patched RTL and the ECO's routed netlist
+(the own checks after signoff-9). In every order the control outputs were known after their own
 reset, every clock gate enable and unit flag was known once both resets had ended, and
 ``est_tready`` rose within the run's bound of 1.5 us.
 
 A core reset alone clears the estimate and result streams. ``est_tready`` and ``res_tvalid`` are 0
-from the third clk_core edge after ``core_rst_n`` falls (the second in release 1.0). Subbands in flight and results waiting in
-the FIFO are lost, and the rest of a frame cut by the reset arrives as a new frame, which is
-discarded and reported by one ERROR beat. The APB registers and ERROR are kept. The committed
-configuration is transferred again after the reset, and configuration writes return ``apb_pslverr``
-from within 4 pclk cycles of the fall until it has been staged. ``est_tready`` rises after that, at
-least 127 clk_core cycles after ``core_rst_n`` rises.
+from the third clk_core edge after ``core_rst_n`` falls (the second in release 1.0). Subbands in
+flight and results waiting in the FIFO are lost, and the rest of a frame cut by the reset arrives
+as a new frame, which is discarded and reported by one ERROR beat. The APB registers and ERROR are
+kept. The committed configuration is transferred again after the reset, and configuration writes
+return ``apb_pslverr`` from within 4 pclk cycles of the fall until it has been staged.
+``est_tready`` rises after that, at least 127 clk_core cycles after ``core_rst_n`` rises.
 
 An APB reset alone returns the APB registers, the committed configuration, ERROR, IRQ_ENABLE and
 ``irq`` to their reset values, and ``apb_pready`` is 0 while it is applied. ``est_tready`` falls
@@ -217,11 +227,11 @@ chip's grid may drop only the remainder.
 =====  =================  ============  ===================  ==========
 rail   drop in the block  limit         left for the chip    run
 =====  =================  ============  ===================  ==========
-VDD    2.05% (14.3 mV)    3% (21 mV)    0.95% (6.7 mV)       signoff-5
-VSS    1.97% (13.8 mV)    3% (21 mV)    1.03% (7.2 mV)       signoff-5
+VDD    2.05% (14.4 mV)    3% (21 mV)    0.95% (6.6 mV)       signoff-9
+VSS    1.97% (13.8 mV)    3% (21 mV)    1.03% (7.2 mV)       signoff-9
 =====  =================  ============  ===================  ==========
 
-That analysis used 124.7 mW at TT from the workload run at full activity (signoff-5). Of this,
+That analysis used 124.9 mW at TT from the workload run at full activity (signoff-9). Of this,
 69.9 mW was in the SRAMs. That share is their Liberty power in the workload run plus 3 mW for
 each 256x128 and 2 mW for each 256x64 macro, which the specification adds so that every SRAM
 counts as active. These SRAM figures rest on the kit's abstract SRAM model and are estimates.
@@ -258,11 +268,11 @@ clock tree.
 .. include:: scan_chains.rst
 
 Shift was signed off at 10 ns on both clocks, with the 4.0 ns port budgets of the table in
-section Port timing. signoff-5 read setup in shift at +491.6 ps at SS. The chains are stitched by
+section Port timing. signoff-10 read setup in shift at +491.7 ps at SS. The chains are stitched by
 location at placement and reordered by clock leaf once the clock tree is built, so the table
 below the test modes gives lengths, not order. ``make scan-shift`` shifted a random pattern
-through all eight chains of the routed netlist of run closure-5 in 2,298 shifts at 10 ns, the
-longest chain plus 256 compared bits, and every chain passed.
+through all eight chains of the ECO's routed netlist in 2,298 shifts at 10 ns, the longest chain
+plus 256 compared bits, and every chain passed (the own checks after signoff-9).
 
 Limits of the sign-off
 ----------------------
@@ -270,17 +280,17 @@ Limits of the sign-off
 The items below were not checked, or rest on estimates.
 
 * The SRAMs have typical timing views only. Every path into or out of an SRAM was timed on that
-  view with a 10% derate at each corner, so its slack is an estimate. This includes the hold
-  slack at the SRAM inputs, +7.7 ps at FF in signoff-5.
+  view with a 10% derate at each corner, so its slack is an estimate. In release 1.0 the least
+  hold slack of the block, +7.7 ps at FF in signoff-5, was at an SRAM input.
 * SRAM power rests on the kit's abstract SRAM model, and the drop analysis adds the
   specification's SRAM figures. The power of the SRAMs and the drop figures are therefore
   estimates.
 * The kit gives the SRAMs as abstracts only. The GDS holds them as empty cells, and the design
-  rule check of signoff-5 saw none of their shapes.
+  rule check of signoff-10 saw none of their shapes.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins
-  without device extraction, and took each SRAM as a black box with its LEF pins (signoff-2 and
-  signoff-5).
-* The kit has no antenna rules, so the antenna check did not apply (signoff-5). The abstract
+  without device extraction, and took each SRAM as a black box with its LEF pins (signoff-2 to
+  signoff-10).
+* The kit has no antenna rules, so the antenna check did not apply (signoff-10). The abstract
   carries no antenna data for the block's pins.
 * Only the static drop was analysed. Neither the dynamic drop nor current density was checked,
   and the kit gives no current limits.
@@ -291,10 +301,13 @@ The items below were not checked, or rest on estimates.
 * The equivalence check of the routed netlist holds scan_en at 0, so the chains are shown by the
   shift run and the shift timing alone.
 * The four-state reset run checks control outputs, clock gate enables and unit flags, not the
-  datapath, and ran on the RTL and the synthesized netlist, not on the routed one.
-* The specification's rule that every stream and APB port meets a register next to its pin is
-  not met by the placement (section Port timing). The distance was measured by ``make
-  unit-picture`` and the ports were timed against their budgets, but no check holds the distance.
+  datapath. For release 1.1 it ran on the patched RTL and on the ECO's routed netlist.
+* The three new reset registers of release 1.1 (``rst_stage_q`` and its two copies at the
+  ports) are scan flip-flops outside the eight chains, with their scan input tied to their data
+  input, so they shift no pattern.
+* ``res_tready`` keeps the least port slack of release 1.1, 13.6 ps at SS in the flow's timing
+  (26.7 ps in release 1.0), since its registers moved 25 um closer to the pin but the ECO repaired
+  to a 15 ps margin.
 
 Pin positions
 -------------

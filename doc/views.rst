@@ -10,6 +10,13 @@ as rebuilt views, so the whole sign-off run fails when a fresh ``make views`` do
 them, with Liberty figures allowed to move by 1% or 0.5 ps. Their first line says that they are
 generated, and they carry no date, user or path of the build machine.
 
+Release 1.1 has views of its own. ``make views-1.1`` writes them by the same script from the ECO's
+final layout (``build/eco1/final/bse.odb``) into ``build/views_1.1/``, and its abstract and SS and
+FF models are committed under ``views/1.1/`` and listed as rebuilt views in the ECO's sign-off
+configuration ``signoff/bse_eco1.toml``. ``make signoff`` checks them with ``make views-check``
+against the ECO's layout and the patched RTL. Release 1.0's views stay under ``views/`` and
+rebuild from its commit.
+
 Views
 -----
 
