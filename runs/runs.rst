@@ -640,6 +640,27 @@ router violations                        0                0
 design area                              28,260 um^2      28,320 um^2
 =======================================  ===============  ===============
 
+Port by port, ``make port-check`` on the clean clone of signoff-9 gave the farthest register and
+the least slack at SS (flow timing) on both layouts:
+
+==============  =====  ========================  ========================
+port            pins   1.0 closure-5             1.1 eco1-5
+==============  =====  ========================  ========================
+``est_tvalid``  1      157.7 um, 100.1 ps        16.9 um, 114.0 ps
+``est_tuser``   16     137.2 um, 142.2 ps        15.7 um, 134.8 ps
+``est_tready``  1      153.0 um, 72.5 ps         6.6 um, 110.8 ps
+``est_tdata``   128    6.2 um, 136.7 ps          6.2 um, 133.3 ps
+``est_tlast``   1      13.4 um, 159.3 ps         13.4 um, 165.8 ps
+``res_tvalid``  1      139.1 um, 50.8 ps         8.4 um, 100.3 ps
+``res_tready``  1      44.5 um, 26.7 ps          19.6 um, 13.6 ps
+``res_tdata``   64     44.2 um, 126.8 ps         19.5 um, 112.7 ps
+``res_tlast``   1      15.5 um, 146.1 ps         15.5 um, 141.1 ps
+APB             73     177.0 um, 4,263.3 ps      177.0 um, 4,262.0 ps
+``irq``         1      55.7 um, 5,273.9 ps       55.7 um, 5,273.8 ps
+==============  =====  ========================  ========================
+
+The APB registers and ``irq`` were left where they were, as the specification's rule now allows.
+
 Setup fell to +10.4 ps because the ECO's repair aims 15 ps above the period where the flow aimed
 20, and the rounds stop once the worst path is 5 ps clear. The worst path runs from
 ``port_user_q[3]``, now at the west edge, through the frame checks to a clock gate of the frame
