@@ -341,3 +341,33 @@ die, placed cells                         42,142 um^2, 86,930
 Against release 1.0 (signoff-6) the ECO lost 16.3 ps of setup, on a path from the new ingest port
 registers, and gained 1.4 ps of hold. The port register skew rose from 14.7 to 25.0 ps, within the
 limit. The copies of the reset stage at the pins are the earliest port registers.
+
+signoff-11: release 1.1, ``make signoff`` in a clean clone of commit b3e0e8d
+-----------------------------------------------------------------------------
+
+With the record rows of signoff-10 committed, ``make signoff`` in a clean clone, with an empty
+HOME, rebuilt release 1.0 and the ECO, ran the command on the ECO's layout and then the project's
+own checks, and ended with status 0 after 133.6 minutes (71 minutes in the command)::
+
+    PASS  frozen       4 of 4 items passed, 267 s
+    PASS  slack        36 of 36 items passed, 341 s
+    PASS  mutants      2 of 2 items passed, 4266 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+
+    figures: ... die_area_um2=42142 ... power_mw=124.86 period_ns=0.709 setup_slack_ns=0.0162
+    hold_slack_ns=0.009106 ... subband_cycle_excess=20
+
+The clone had no locked copy to compare, so the lock check did not apply there; signoff-10 passed
+it in the working checkout. Every figure equals signoff-10's. The own checks gave the results of
+the table under signoff-9, each negative case failing as it must::
+
+    corner SS clock clk_core sinks 14283 insertion_max 324.5 insertion_mean 303.5 insertion_min 272.5 skew 52.0 gate_levels 2 pass
+    metrics: PASS
+    power_ratio_idle 0.1184 limit 0.15 pass
+    power_ratio_quarter 0.3396 limit 0.40 pass
+    SCAN PASS: 8 chains, 2298 shifts at 10 ns
+    RESET-X PASS together at 6245000 ps, 8715 clk_core and 618 pclk cycles checked with 2380 and 18 flags
+    VIEWS CHECK PASS
+    stream: 214 ports, 0 over 20 um, farthest 19.6 um (res_tready), worst slack 13.6 ps (res_tready) PASS
