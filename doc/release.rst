@@ -1,13 +1,92 @@
-Tilefish-BSE release 1.0
-========================
+Tilefish-BSE releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``bse`` is an ECO on release 1.0's final database. ``make layout`` rebuilds release
+1.0 from its committed scripts, and ``make eco1`` then runs ``flow/eco_ports.tcl`` on that
+database (run eco1-5). The ECO moves the registers of every stream port, their clock gates and the
+gates between them and the pin to within 20 um of the pin, and builds in the RTL patch
+``eco/rtl.patch``: the core reset acts one register stage after its synchronizer, and copies of
+that stage at the ``est_tready`` and ``res_tvalid`` pins drive their masks. ``eco/tb.patch`` moves
+the testbench's core reset edges by one to follow. The released RTL and testbench stay as they are
+in ``rtl/`` and ``tb/``, and make applies both patches to copies under ``build/eco1/src``. Pins,
+ports and outline are those of release 1.0, which the sign-off's frozen check holds.
+
+The port cycle behaviour changes in one respect: ``est_tready`` and ``res_tvalid`` fall from the
+third clk_core edge after ``core_rst_n`` falls (the second in release 1.0), and the clk_core domain
+leaves reset one edge later. The change was reviewed (findings R12 to R14 of the review table).
+
+Sign-off
+~~~~~~~~
+
+==============================================  ==================================================
+run                                             result
+==============================================  ==================================================
+signoff-11, ``make signoff``, clean clone of    SIGNOFF PASS, 30 checks passed, the figures within
+commit b3e0e8d                                  2% of ``runs/signoff.csv``, and every own check
+                                                passed on the ECO layout
+signoff-10, ``--record`` on commit 6c244e7      SIGNOFF PASS, 30 checks passed, the lock included,
+                                                and the 19 figures written to ``runs/signoff.csv``
+signoff-9, ``make signoff``, clean clone of     29 checks passed; the record failed, since
+commit 6c244e7                                  ``runs/signoff.csv`` had no rows for the ECO's
+                                                configuration yet. The own checks then passed.
+signoff-8, ``make signoff-1.0`` on the rebuilt  SIGNOFF PASS, 30 checks passed, the figures within
+1.0 layout                                      2% of ``runs/signoff.csv``
+==============================================  ==================================================
+
+=======================================  ==============================================
+figure                                   value
+=======================================  ==============================================
+setup, func, SS                          +16.2 ps
+hold, func and shift, FF                 +9.1 ps
+clk_core insertion at SS, flow report    324.5 ps max, 303.5 ps mean, 52.0 ps skew
+port register skew at SS                 25.0 ps against 35.5 ps
+static IR drop                           VDD 2.05%, VSS 1.97%
+idle and quarter load against full       11.8% and 34.0% of 12.579 mW
+SLVT share, gated flops                  16.8%, 99.1%
+stream port to register, farthest        19.6 um (``res_tready``), 20 um allowed
+frozen check                             714 cells added, 0 removed, 171 resized,
+                                         163 moved, 1,744 nets rerouted
+die                                      250.128 x 168.480 um (42,142 um^2)
+=======================================  ==============================================
+
+The timing, drop and frozen figures come from signoff-9 to signoff-11, which agree, and the rest
+from the project's own checks that ``make signoff`` ran after signoff-11 (``make
+own-checks-1.1``), with the same results as after signoff-9.
+
+Views
+~~~~~
+
+``make views-1.1`` writes every view of release 1.1 to ``build/views_1.1/``, from the ECO's
+layout. Its abstract and SS and FF timing models are committed under ``views/1.1/``, and the
+sign-off's rebuilt check of ``signoff/bse_eco1.toml`` holds them equal to a fresh build. The
+document Tilefish-BSE hand-off views describes each view and its check, and the document
+Tilefish-BSE integration gives the chip team the outline, pins, clocks, budgets, resets, power and
+test of release 1.1.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+* The kit has one extraction rule set, so one SPEF serves every corner.
+* The SRAMs have typical timing views and abstract layouts only, so their paths and power are
+  estimates, the GDS holds them as empty cells, and the LVS and antenna checks are the sign-off
+  command's reduced forms.
+* Three mutants survive the sign-off's mutant check. One of them, the lane gate without its reset
+  term, is shown by the four-state reset run instead.
+* The three reset registers that release 1.1 adds are scan flip-flops outside the eight chains.
+* ``res_tready`` keeps the least port slack, since the ECO repaired to a 15 ps margin where the
+  flow of release 1.0 kept 20.
+* No capture mode is constrained, and no test patterns or fault coverage were produced.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``bse`` is the closure-5 layout, built by ``make layout`` from commit d7062fd. Its
 RTL is the frozen RTL with the two changes that the four-state reset runs gave reasons for
-(commits bd1eb0f and 8245cb2), and its outline is the one frozen at commit 5ff3043. Later commits
-change documents and scripts that do not enter the layout, which rebuilds byte for byte.
-
-Sign-off
---------
+(commits bd1eb0f and 8245cb2), and its outline is the one frozen at commit 5ff3043. Its views are
+committed under ``views/`` and its sign-off configuration is ``signoff/bse.toml``.
 
 ==============================================  ==================================================
 run                                             result
@@ -18,10 +97,6 @@ of d7062fd                                      2% of ``runs/signoff.csv``
 signoff-7, ``--release``, same clone            SIGNOFF PASS under the release bars, 29 checks
                                                 passed, nothing open
 ==============================================  ==================================================
-
-The runs are recorded in the document Sign-off runs. The project's own checks ran after the
-sign-off command in ``make signoff`` (clock report, design metrics, power ratios, scan shift,
-four-state reset run and the views check, each with its negative case).
 
 =======================================  ==============================================
 figure                                   value
@@ -36,37 +111,5 @@ die                                      250.128 x 168.480 um (42,142 um^2)
 =======================================  ==============================================
 
 The figures come from signoff-5 and from run closure-5 with ``make clock-check``, ``make power``
-and ``make metrics``.
-
-Views
------
-
-``make views`` writes every view to ``build/views/``. The abstract and the SS and FF timing
-models are also committed under ``views/``, and the sign-off's rebuilt check holds them equal to
-a fresh build. The document Tilefish-BSE hand-off views describes each view and its check, and
-the document Tilefish-BSE integration gives the chip team the outline, pins, clocks, budgets,
-resets, power and test.
-
-==============  ==================================================  ==================
-view            file in ``build/views/``                            committed
-==============  ==================================================  ==================
-layout          ``bse.gds``, ``bse.odb``                            no
-abstract        ``bse.lef``                                         ``views/bse.lef``
-netlists        ``bse.v``, ``bse_physical.v``                       no
-parasitics      ``bse.spef``                                        no
-constraints     ``bse_func.sdc``, ``bse_shift.sdc``                 no
-timing models   ``bse_SS.lib``, ``bse_TT.lib``, ``bse_FF.lib``      SS and FF
-==============  ==================================================  ==================
-
-Open in this release
---------------------
-
-* The kit has one extraction rule set, so one SPEF serves every corner.
-* The SRAMs have typical timing views and abstract layouts only, so their paths and power are
-  estimates, the GDS holds them as empty cells, and the LVS and antenna checks are the sign-off
-  command's reduced forms.
-* Three mutants survive the sign-off's mutant check. One of them, the lane gate without its reset
-  term, is shown by the four-state reset run instead.
-* The frame control and APB registers were placed 58 to 155 um from their pins, against the
-  specification's rule of a register next to every stream and APB port. Their budgets are met.
-* No capture mode is constrained, and no test patterns or fault coverage were produced.
+and ``make metrics``. In release 1.0 the frame control's port registers and the APB registers stood
+58 to 158 um from their pins, which release 1.1 mends for the stream ports.
