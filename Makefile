@@ -4,6 +4,7 @@ PYTHON ?= python3
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
 -include scripts/metrics.mk
 -include tests/checks.mk
 
@@ -78,8 +79,8 @@ bench:
 # what CI runs on every landing
 # the bench needs no layout, so it runs beside the flow, which keeps its own order, and its mutants take most
 # cores once the flow has ended; the equivalence of the routed netlist stands for that of the synthesized one
-CI_FLOW = synth place early place-check layout route-check route-check-fails eco1 route-check-eco1 layout-checks equiv-layout \
-  crossings
+CI_FLOW = synth place early place-check layout route-check route-check-fails eco1 route-check-eco1 eco2 route-check-eco2 \
+  layout-checks equiv-layout crossings
 
 ci: model-test
 	$(MAKE) --no-print-directory -j 2 ci-flow bench
@@ -87,9 +88,9 @@ ci: model-test
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW)
 
-# the whole sign-off run: release 1.0 is rebuilt, then the ECO of release 1.1, and both the sign-off command and the
-# own checks judge the ECO's layout
-ECO_CONFIG = signoff/bse_eco1.toml
+# the whole sign-off run: release 1.0 is rebuilt, then the ECOs of releases 1.1 and 1.2, and both the sign-off command
+# and the own checks judge the last ECO's layout
+ECO_CONFIG = signoff/bse_eco2.toml
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails
 ECO1_CHECKS = CLOCK_LAYOUT=$(ECO1_FINAL) METRICS_LAYOUT=$(ECO1_BUILD)/final METRICS_DIR=build/metrics_1.1 \
@@ -97,33 +98,54 @@ ECO1_CHECKS = CLOCK_LAYOUT=$(ECO1_FINAL) METRICS_LAYOUT=$(ECO1_BUILD)/final METR
   RESET_X_NETLIST=$(ECO1_BUILD)/final/bse.v RESET_X_RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=build/reset_x_1.1 \
   $(ECO1_VIEWS) VIEW_RTL_FILES="$(ECO1_RTL_FILES)" VIEW_HINTS=$(ECO1_SYNTH_DIR)/hints PORT_LAYOUT=$(ECO1_FINAL)
 ECO1_VIEWS = VIEW_DIR=build/views_1.1 VIEW_LAYOUT=$(ECO1_FINAL) VIEW_COMMIT_DIR=views/1.1
+# the scan shift of release 1.2 watches the three registers that it puts on the chains, and its negative case cuts
+# the writer's; the names carry a dollar sign, doubled once for this make and once for the one that it calls
+ECO2_WATCH = rst_stage_q$$$$_DFF_P_ u_ingest.port_rst_q$$$$_DFF_P_ u_writer.port_rst_q$$$$_DFF_P_
+ECO2_CHECKS = CLOCK_LAYOUT=$(ECO2_FINAL) METRICS_LAYOUT=$(ECO2_BUILD)/final METRICS_DIR=build/metrics_1.2 \
+  POWER_DIR=build/power_1.2 SCAN_ODB=$(ECO2_FINAL)/bse.odb SCAN_CHAINS=$(ECO2_CHAINS) SCAN_SHIFT_DIR=build/scan_shift_1.2 \
+  SCAN_WATCH='$(ECO2_WATCH)' SCAN_BREAK='u_writer.port_rst_q$$$$_DFF_P_' \
+  RESET_X_NETLIST=$(ECO2_BUILD)/final/bse.v RESET_X_RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=build/reset_x_1.2 \
+  $(ECO2_VIEWS) VIEW_RTL_FILES="$(ECO1_RTL_FILES)" VIEW_HINTS=$(ECO1_SYNTH_DIR)/hints PORT_LAYOUT=$(ECO2_FINAL)
+ECO2_VIEWS = VIEW_DIR=build/views_1.2 VIEW_LAYOUT=$(ECO2_FINAL) VIEW_COMMIT_DIR=views/1.2
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: views-1.1 views-commit-1.1 own-checks-1.1
+.PHONY: views-1.1 views-commit-1.1 own-checks-1.1 views-1.2 views-commit-1.2 own-checks-1.2 signoff-1.1
 
-signoff: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
+signoff: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
-	$(MAKE) --no-print-directory own-checks-1.1
+	$(MAKE) --no-print-directory own-checks-1.2
 
 own-checks-1.1:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO1_CHECKS)
 
-# hand-off views of release 1.1, from the ECO's layout
+own-checks-1.2:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO2_CHECKS)
+
+# hand-off views of releases 1.1 and 1.2, from the ECOs' layouts
 views-1.1: $(ECO1_FINAL)/bse.gds
 	$(MAKE) --no-print-directory views $(ECO1_VIEWS)
 
 views-commit-1.1: $(ECO1_FINAL)/bse.gds
 	$(MAKE) --no-print-directory views-commit $(ECO1_VIEWS)
 
-# release 1.0's own configuration on its rebuilt layout
+views-1.2: $(ECO2_FINAL)/bse.gds
+	$(MAKE) --no-print-directory views $(ECO2_VIEWS)
+
+views-commit-1.2: $(ECO2_FINAL)/bse.gds
+	$(MAKE) --no-print-directory views-commit $(ECO2_VIEWS)
+
+# release 1.0's and release 1.1's own configurations on their rebuilt layouts
 signoff-1.0: layout views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_1.0
 
+signoff-1.1: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
+	signoff run signoff/bse_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff_1.1
+
 # the release bars on the same build: nothing may be open
-release: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
+release: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff_release
-	$(MAKE) --no-print-directory own-checks-1.1
+	$(MAKE) --no-print-directory own-checks-1.2
 
 # generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
 TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)
