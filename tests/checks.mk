@@ -71,16 +71,21 @@ $(SCAN_SHIFT_DIR)/cells.v: $(SCAN_SHIFT_DIR)/bse.v tests/scan_shift/cell_library
 	$(PYTHON) tests/scan_shift/cell_library.py --kit $(KIT_VERILOG)/stdcell --netlist $< \
 	  $(foreach memory,$(KIT_MEMORIES),--macro $(memory)) --out $@
 
+# flops whose outputs are checked shift by shift, and the one whose scan input the negative case cuts (the middle
+# scan flop of the netlist if none is named)
+SCAN_WATCH ?=
+SCAN_BREAK ?=
+SCAN_SHIFT_RUN = $(PYTHON) tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
+  --cells $(SCAN_SHIFT_DIR)/cells.v --bench tests/scan_shift/scan_shift_tb.sv $(foreach flop,$(SCAN_WATCH),--watch '$(flop)')
+
 scan-shift: $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/cells.v tests/scan_shift/scan_shift_tb.sv
-	$(PYTHON) tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
-	  --netlist $(SCAN_SHIFT_DIR)/bse.v --cells $(SCAN_SHIFT_DIR)/cells.v \
-	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)/run
+	$(SCAN_SHIFT_RUN) --netlist $(SCAN_SHIFT_DIR)/bse.v --out $(SCAN_SHIFT_DIR)/run
 
 # one scan input cut in a copy of the netlist must fail the check
 scan-shift-fails: $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/cells.v tests/scan_shift/scan_shift_tb.sv
-	$(PYTHON) tests/scan_shift/break_chain.py $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/broken.v
-	if $(PYTHON) tests/scan_shift/run_scan_shift.py --chains $(SCAN_SHIFT_DIR)/scan_chains.txt \
-	  --netlist $(SCAN_SHIFT_DIR)/broken.v --cells $(SCAN_SHIFT_DIR)/cells.v \
-	  --bench tests/scan_shift/scan_shift_tb.sv --out $(SCAN_SHIFT_DIR)/broken; then \
+	$(PYTHON) tests/scan_shift/break_chain.py $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/broken.v \
+	  $(if $(SCAN_BREAK),--instance '$(SCAN_BREAK)')
+	if $(SCAN_SHIFT_RUN) --netlist $(SCAN_SHIFT_DIR)/broken.v --out $(SCAN_SHIFT_DIR)/broken; then \
 	  echo "scan check passed a cut chain"; exit 1; fi
 	grep -q 'MISS' $(SCAN_SHIFT_DIR)/broken/scan_shift.log
+	$(if $(SCAN_BREAK),grep -F 'SCAN watch $(SCAN_BREAK) MISS' $(SCAN_SHIFT_DIR)/broken/scan_shift.log)

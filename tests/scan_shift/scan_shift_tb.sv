@@ -72,6 +72,10 @@ module scan_shift_tb;
   logic sample [CHAINS][MAX_SHIFTS + 1];
   int failures;
 
+  // flops watched one by one, from the chain list
+  `include "scan_watch.svh"
+  logic watch_sample [WATCHES > 0 ? WATCHES : 1][MAX_SHIFTS + 1];
+
   // xorshift, so that every simulator draws the same pattern
   function automatic int unsigned next_random(input int unsigned state);
     state = state ^ (state << 13);
@@ -159,6 +163,9 @@ module scan_shift_tb;
           scan_in[chain] = pattern[chain][n];
         end
       end
+      for (int watch = 0; watch < WATCHES; watch++) begin
+        watch_sample[watch][n] = watch_output(watch);
+      end
     end
 
     // every link inverts, so a chain of odd length gives the complement
@@ -190,11 +197,35 @@ module scan_shift_tb;
       end
     end
 
+    // a watched flop at position p holds what was shifted in p shifts before, inverted at odd positions
+    for (int watch = 0; watch < WATCHES; watch++) begin
+      int chain;
+      int position;
+      int misses;
+      chain = watch_chain(watch);
+      position = watch_position(watch);
+      misses = 0;
+      for (int n = position; n <= shifts; n++) begin
+        if (watch_sample[watch][n] !== (pattern[chain][n - position] ^ position[0])) begin
+          misses++;
+        end
+      end
+      if (misses == 0) begin
+        $display("SCAN watch %s: position %0d of chain %0d, %0d bits as expected", watch_name(watch), position, chain,
+                 shifts - position + 1);
+      end
+      else begin
+        failures++;
+        $display("SCAN watch %s MISS: position %0d of chain %0d, %0d of %0d bits wrong", watch_name(watch), position,
+                 chain, misses, shifts - position + 1);
+      end
+    end
+
     if (failures == 0) begin
       $display("SCAN PASS: %0d chains, %0d shifts at %0d ns", CHAINS, shifts, PERIOD_NS);
     end
     else begin
-      $display("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
+      $display("SCAN FAIL: %0d misses over %0d chains and %0d watched flops", failures, CHAINS, WATCHES);
       $fatal(1);
     end
     $finish;
