@@ -92,7 +92,8 @@ ci-flow:
 # and the own checks judge the last ECO's layout
 ECO_CONFIG = signoff/bse_eco2.toml
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
-  reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails
+  reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails \
+  survivor-checks survivor-checks-fails
 ECO1_CHECKS = CLOCK_LAYOUT=$(ECO1_FINAL) METRICS_LAYOUT=$(ECO1_BUILD)/final METRICS_DIR=build/metrics_1.1 \
   POWER_DIR=build/power_1.1 SCAN_ODB=$(ECO1_FINAL)/bse.odb SCAN_SHIFT_DIR=build/scan_shift_1.1 \
   RESET_X_NETLIST=$(ECO1_BUILD)/final/bse.v RESET_X_RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=build/reset_x_1.1 \

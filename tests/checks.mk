@@ -89,3 +89,44 @@ scan-shift-fails: $(SCAN_SHIFT_DIR)/bse.v $(SCAN_SHIFT_DIR)/cells.v tests/scan_s
 	  echo "scan check passed a cut chain"; exit 1; fi
 	grep -q 'MISS' $(SCAN_SHIFT_DIR)/broken/scan_shift.log
 	$(if $(SCAN_BREAK),grep -F 'SCAN watch $(SCAN_BREAK) MISS' $(SCAN_SHIFT_DIR)/broken/scan_shift.log)
+
+# checks of stated behaviour at the memories and clock gates, for the survivors of the sign-off mutant check; its bench
+# may see the ports alone, so these run here, on the RTL with the testbench and the kit's macros by own models
+SURVIVOR_DIR ?= build/survivors_check
+SURVIVOR_RTL_FILES ?= $(ECO1_RTL_FILES)
+SURVIVOR_BENCH ?= $(ECO1_SOURCES)/tb/bse_tb.sv
+SURVIVOR_CHECKS = tb/bse_memory_checks.sv tb/bse_gate_checks.sv
+SURVIVOR_MODELS = tb/cells/ICGx2_ASAP7_75t_L.v tests/survivors/fakeram_256x128.v tests/survivors/fakeram_256x64.v
+SURVIVOR_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SURVIVOR_PERIOD = +period_ns=0.709
+# each run passes when its last line is BENCH PASS and no line says BENCH FAIL
+SURVIVOR_JUDGE = ! grep -q 'BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]
+
+.PHONY: survivor-checks survivor-checks-fails
+
+survivor-checks: $(ECO1_DESIGN) $(SURVIVOR_CHECKS) $(SURVIVOR_MODELS)
+	mkdir -p $(SURVIVOR_DIR)
+	printf '%s\n' $(SURVIVOR_RTL_FILES) $(SURVIVOR_MODELS) $(SURVIVOR_BENCH) $(SURVIVOR_CHECKS) > $(SURVIVOR_DIR)/design.f
+	set -e; for run in $(SURVIVOR_RUNS); do \
+	  log=$(SURVIVOR_DIR)/design_$$run.log; \
+	  $(SIM) -f $(SURVIVOR_DIR)/design.f --top bse_tb --seed 1 $$(echo $$run | tr , ' ') $(SURVIVOR_PERIOD) > $$log 2>&1 || true; \
+	  if $(SURVIVOR_JUDGE); then echo "$$run: BENCH PASS"; else grep -m 3 'BENCH FAIL' $$log; echo "$$run: failed"; exit 1; fi; done
+
+# each survivor, written into a copy of the RTL, must pass the testbench alone and fail it with the new checks
+survivor-checks-fails: $(ECO1_DESIGN) $(SURVIVOR_CHECKS) $(SURVIVOR_MODELS) tests/survivors/mutate.py
+	set -e; for mutant in power_write lane_gate; do \
+	  dir=$(SURVIVOR_DIR)/$$mutant; \
+	  rm -rf $$dir; \
+	  $(PYTHON) tests/survivors/mutate.py --rtl $(ECO1_SOURCES)/rtl --out $$dir --mutant $$mutant; \
+	  for file in $(SURVIVOR_RTL_FILES); do \
+	    if [ -f $$dir/$$(basename $$file) ]; then echo $$dir/$$(basename $$file); else echo $$file; fi; done > $$dir/rtl.f; \
+	  ls $$dir/bse_lane_mutant.sv 2> /dev/null >> $$dir/rtl.f || true; \
+	  printf '%s\n' $(SURVIVOR_MODELS) $(SURVIVOR_BENCH) >> $$dir/rtl.f; \
+	  log=$$dir/bench.log; \
+	  $(SIM) -f $$dir/rtl.f --top bse_tb --seed 1 +test=small $(SURVIVOR_PERIOD) > $$log 2>&1 || true; \
+	  if $(SURVIVOR_JUDGE); then echo "$$mutant: the testbench alone passes"; else echo "$$mutant: the testbench alone failed"; exit 1; fi; \
+	  printf '%s\n' $(SURVIVOR_CHECKS) > $$dir/checks.f; \
+	  log=$$dir/checks.log; \
+	  $(SIM) -f $$dir/rtl.f -f $$dir/checks.f --top bse_tb --seed 1 +test=small $(SURVIVOR_PERIOD) > $$log 2>&1 || true; \
+	  if $(SURVIVOR_JUDGE); then echo "$$mutant: the new checks passed a survivor"; exit 1; fi; \
+	  echo "$$mutant: caught, $$(grep -m 1 -o 'BENCH FAIL: .*' $$log)"; done
