@@ -158,8 +158,11 @@ pin-table:
 	$(PYTHON) scripts/pin_table.py --def $(TABLE_BUILD)/final/bse.def --run "$(LAYOUT_RUN)" \
 	  --table doc/pin_table.rst --list doc/pin_list.rst --config $(CONFIG) --feed doc/feed_points.rst
 
+# the chain list of release 1.2 is build/eco2/scan/scan_chains.txt
+CHAIN_LIST ?= $(TABLE_BUILD)/cts/scan_chains.txt
+
 chain-table:
-	$(PYTHON) scripts/chain_table.py --chains $(TABLE_BUILD)/cts/scan_chains.txt --run "$(LAYOUT_RUN)" \
+	$(PYTHON) scripts/chain_table.py --chains $(CHAIN_LIST) --run "$(LAYOUT_RUN)" \
 	  --out doc/scan_chains.rst
 
 integration-tables: pin-table chain-table
