@@ -208,6 +208,42 @@ the design area with the macros, and utilization is over the core.
      - 0
      - 28,320
      - release 1.1 layout
+   * - eco2-1
+     - ECO, routed
+     - see record
+     -
+     - -10.0
+     - 0
+     - 0
+     -
+     - time each join on trial
+   * - eco2-2
+     - ECO, routed
+     - see record
+     -
+     - -4.6
+     - 0
+     - 0
+     -
+     - neighbours up to 60 um of detour
+   * - eco2-3
+     - ECO, routed
+     - see record
+     -
+     - +5.6
+     - 0
+     - 0
+     -
+     - 80 um and 15 ps of trial margin
+   * - eco2-4
+     - ECO, GDS
+     - +10.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 28,320
+     - release 1.2 layout
 
 syn-lanes
 ---------
@@ -665,4 +701,129 @@ Setup fell to +10.4 ps because the ECO's repair aims 15 ps above the period wher
 20, and the rounds stop once the worst path is 5 ps clear. The worst path runs from
 ``port_user_q[3]``, now at the west edge, through the frame checks to a clock gate of the frame
 control near x = 130 um, whose clock arrives at 164 ps against 319 ps at the register.
+
+eco2-1 to eco2-4
+----------------
+
+Release 1.1 added three reset registers (``rst_stage_q``, ``u_ingest.port_rst_q`` and
+``u_writer.port_rst_q``) as scan flip-flops outside the eight chains, with the scan input on the
+data input. Release 1.2 puts each of them on a clk_core chain by an ECO on release 1.1's final
+database (``flow/eco_scan.tcl``, ``make eco2``) that changes metal alone. The script traces the
+chains from the scan ports, finds the scan flops that no chain reaches, and for each one takes a
+link between two flops of its clock's chains: the link into the flop behind now feeds the new
+register, whose output feeds that flop. Only scan inputs move, so every cell, fill included, stays
+where it is, and only the three nets at each join are routed again. A run takes about 3 minutes,
+and the flow's final steps and the GDS another 4.
+
+The neighbour behind a new register is now driven by the register directly, while the hold
+buffers of the old link stay in front of the register. eco2-1 chose links by leaf, clock gate,
+arrival spread and detour alone, and shift hold at FF failed on two joins: -4.1 ps at
+``u_ingest.frame_user_q[14]`` and -10.0 ps at ``u_writer.entries[443]``. The script now connects
+each candidate on trial, times hold in shift at both corners and keeps the first that holds a
+margin. With 40 um of detour (eco2-2) none of the 282 links near the writer's register held (best
+-2.1 ps on trial, -4.6 ps once routed). That register is clocked from a copied leaf buffer of the
+ungated tree, while its neighbours sit behind the writer's unit gate, about 10 ps later at FF.
+With 60 um (eco2-3) a link at 53.9 um held 11.8 ps on trial and 5.6 ps routed. The trial reads
+up to 8 ps more hold than the routed and extracted nets give, so eco2-4 asks 15 ps on trial within
+80 um. No delay cell was needed, and the frozen table keeps ``base_layers``.
+
+====================================  ==============================  =============================
+register                              1.1 scan input                  1.2 (eco2-4)
+====================================  ==============================  =============================
+``rst_stage_q``                       its data input                  chain 2, position 890, after
+                                                                      ``u_ingest.est_bank_full[1]``
+``u_ingest.port_rst_q``               its data input                  chain 2, position 315, after
+                                                                      ``u_ingest.gate_en_q``
+``u_writer.port_rst_q``               its data input                  chain 6, position 532, after
+                                                                      ``u_writer.entries[144]``
+====================================  ==============================  =============================
+
+===========================================  ===========  =========  ============  ===========
+connection (shift, flow's extraction)        detour (um)  same leaf  setup SS (ps)  hold FF (ps)
+===========================================  ===========  =========  ============  ===========
+``est_bank_full[1]`` to ``rst_stage_q``      35.1         0 of 2     +9,851.0      +21.0
+``rst_stage_q`` to ``est_bank_full[0]``                              +9,848.4      +23.8
+``gate_en_q`` to ``u_ingest.port_rst_q``     2.0          2 of 2     +9,829.2      +35.4
+``u_ingest.port_rst_q`` to ``ready_q``                               +9,882.8      +16.9
+``entries[144]`` to ``u_writer.port_rst_q``  73.4         0 of 2     +9,785.7      +40.0
+``u_writer.port_rst_q`` to ``entries[14]``                           +9,847.2      +8.7
+===========================================  ===========  =========  ============  ===========
+
+The chains went from 2,037 / 2,038 / 2,038 / 2,038 / 2,037 / 2,042 / 2,038 / 1,690 flops to
+2,037 / 2,038 / 2,040 / 2,038 / 2,037 / 2,042 / 2,039 / 1,690, so the spread between the
+clk_core chains stays at 5 flops, and all 15,961 flops are on a chain. ``scripts/route_changes.py``
+compares the DEF of 1.1 and 1.2 net by net: 9 nets have other pins and the same 9 have other
+wires, on M1 to M7 with the vias VIA12 to VIA67. M8, M9 and the vias between them did not change.
+The router touched no other net, unlike the ECO of release 1.1. In the sign-off configuration the
+first run of the ``frozen`` check (``--only frozen,equiv,structure,crossings,timing``) failed
+``logic`` on exactly the six registers whose scan input moved ("its cell or an input differs"),
+and they are now excepted from it by name, with the reason in the table. The same run passed
+``base_layers``, ``placement``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` and
+gave 0 cells added, removed, resized or moved and 9 nets rerouted.
+
+``make scan-shift`` on the 1.2 netlist shifts 2,298 cycles through all eight chains and now
+watches the three registers: each gave the bits shifted in 890, 315 and 532 cycles before it.
+``make scan-shift-fails`` cuts the writer register's new scan input and fails with chain 6 and
+the watch of that register missing. Both runs take about 10 minutes each.
+
+survivors-1
+-----------
+
+Three mutants of the sign-off command's mutant check have survived since the first landing
+(numbers 14, 27 and 90 in the draw of the 1.1 record). Two checks of stated behaviour now catch
+two of them, and the third stays listed.
+
+``tb/bse_memory_checks.sv`` holds that a correlation or power word is not written twice at one
+address without a read of its memory between (specification, sections Rounding and storage,
+Memories and Backpressure), from a core reset on. It catches mutant 14, the write enable of bank
+0's power memory stuck at 1, which turns selection's reads into writes of a stale word that the
+next subband overwrites before it is read again. ``tb/bse_gate_checks.sv`` holds that every unit
+clock gate is open from the fifth clk_core edge (fourth pclk edge) of its domain's reset
+(specification, section Clocks and resets, and review finding R3). It catches mutant 90, lane 6's
+gate without the reset term in its enable.
+
+Both checks bind to the kit's macro and clock gate cells. With them in the bench of a
+configuration, the sign-off design check fails::
+
+    fail bench/inside: 2 places where the bench reaches inside the design:
+    tb/bse_memory_checks.sv:33 bind fakeram_256x64, tb/bse_gate_checks.sv:46 bind ICGx2_ASAP7_75t_L
+
+The command's bench may see the ports alone, and at the ports neither mutant differs from the
+design from any state that the design reaches. The checks therefore run as the project's own
+check, ``make survivor-checks``, in the four-state simulator on the RTL of release 1.1 (which 1.2
+keeps) with the locked testbench, all eleven runs, and the sign-off mutant check still counts 14
+and 90 as survivors. The kit's memory models OR each write into the old word, and the testbench
+then failed on the design in every subband of ``+test=small``, so the check uses memory models of
+its own (``tests/survivors``). ``make survivor-checks-fails`` writes each mutant into a copy of
+the RTL, shows that the testbench alone passes it, and that the new checks fail it::
+
+    power_write: the testbench alone passes
+    power_write: caught, BENCH FAIL: bse_tb.dut.u_store.g_memory[0].u_power.u_macro.u_memory_check
+      written twice at address 0 with no read between, at 4866000
+    lane_gate: the testbench alone passes
+    lane_gate: caught, BENCH FAIL: clk_core gate bse_tb.dut.g_lane[6].g_mutant.u_lane.u_gate.u_icg.u_gate_check
+      closed 5 edges into the core reset, at 4000
+
+With the command's own mutant build of the 1.1 record and both files added, the same two checks
+failed mutants 14 and 90 in ``+test=small``, ``+test=workload`` and ``+test=resets``, and all
+eleven runs passed with no mutant from all ones and from three random starts (33 of 33). On the
+synthesized netlist the eleven runs passed from one random start. There the gate check has
+nothing to bind to, since gate simulation inlines the cells. The command's whole mutant check was
+not run with the new files.
+
+Mutant 27 (``u_fetch.cursor_v_q[2]`` stuck at 0 when the pair cursor ends) changes only the v
+index staged for lanes with no pair in the pass. A lane reads its v index only for samples of a
+live pass, and such a lane is loaded not live, so it holds its operand registers as the
+specification requires. No stated behaviour sees the index. A sequential equivalence attempt of
+the fetch unit against the mutated copy, from a start of zeros with the macros replaced by a
+stub, stopped undecided at its 1,500 s limit (PDR at frame 61), and again at 360 s after
+register correspondence. It is not a proof, its miter was not tried on a planted difference, and
+its scratch files are not in the repository. The lane half of the argument rests on reading
+``rtl/bse_lane.sv``. The sign-off command's own proof of this mutant was undecided within its
+limit too.
+
+Weaknesses of the new checks: the memory check assumes that the store writes each power word once
+a subband, which the specification states for the diagonal but not as plainly for power words.
+The gate check covers the 15 unit gates and not the 2,155 gates that synthesis infers, which
+"every clock gate of its domain" also covers. Both run on the RTL alone.
 
