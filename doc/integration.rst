@@ -3,16 +3,18 @@ Tilefish-BSE integration
 
 ``bse`` is the beam SINR estimator of Tilefish-BSE, a flat hard macro in ASAP7. Its datapath and
 both AXI4-Stream ports run on clk_core at 709 ps (1.41 GHz), and its APB port on pclk at 10 ns.
-This document describes release 1.1. Its layout is release 1.0's (run closure-5, built by ``make
+This document describes release 1.2. Its layout is release 1.0's (run closure-5, built by ``make
 layout`` from commit d7062fd and signed off in signoff-5) with the ECO of release 1.1 (run eco1-5,
 ``make eco1``), which moves the registers of the stream ports to their pins and adds the reset
-stage of the RTL patch ``eco/rtl.patch``. It holds 86,930 placed cells (signoff-10) and twelve SRAM
-macros. The function, ports and registers are specified in the documents Tilefish-BSE specification
+stage of the RTL patch ``eco/rtl.patch``, and the ECO of release 1.2 (run eco2-4, ``make eco2``),
+which puts the three registers of that stage on the scan chains in metal alone. Its cells, pins,
+ports and timing budgets are those of release 1.1. It holds 86,930 placed cells (signoff-10) and
+twelve SRAM macros. The function, ports and registers are specified in the documents Tilefish-BSE specification
 and Tilefish-BSE interface. The runs named here are recorded in the documents Tilefish-BSE runs and
 Sign-off runs.
 
-The chip receives the views below, which ``make views-1.1`` writes from the ECO's layout into
-``build/views_1.1`` (``make views`` writes release 1.0's into ``build/views``). The document
+The chip receives the views below, which ``make views-1.2`` writes from release 1.2's layout into
+``build/views_1.2`` (``make views-1.1`` and ``make views`` write those of the earlier releases). The document
 Tilefish-BSE hand-off views describes them and their check.
 
 ===================  ================================  ============================================
@@ -184,8 +186,9 @@ outputs of the domain not yet reset are undefined, and ERROR may hold bits that 
 reset reported. Once both resets have ended, the reset configuration is transferred to clk_core
 and ``est_tready`` rises. The four-state reset run (``make reset-x``) applied both resets at their
 minimum lengths in three orders (together, core first and APB first), in run reset-3 on the RTL
-and the synthesized netlist, and for release 1.1 on the patched RTL and the ECO's routed netlist
-(the own checks after signoff-9). In every order the control outputs were known after their own
+and the synthesized netlist, for release 1.1 on the patched RTL and the ECO's routed netlist
+(the own checks after signoff-9), and for release 1.2 on the same RTL and its routed netlist (the
+own checks after signoff-13). In every order the control outputs were known after their own
 reset, every clock gate enable and unit flag was known once both resets had ended, and
 ``est_tready`` rose within the run's bound of 1.5 us.
 
@@ -262,17 +265,19 @@ shift    1         1           held at 1             both 10 ns, in phase
 
 The flops stand on eight chains, seven in clk_core and one in pclk. No chain mixes the two
 domains or ends on a synchronizer's first stage, and each scan output has a buffer at its pin.
-The table below is generated from the chain report written once the chains are reordered after the
-clock tree.
+The chains are stitched by location at placement and reordered by clock leaf once the clock tree
+is built. Release 1.2 puts the three reset registers that release 1.1 added on chains 2 and 6
+(run eco2-4), so every one of the 15,961 flops stands on a chain. The table below is generated
+from the chain list of release 1.2's ECO and gives lengths, not order.
 
 .. include:: scan_chains.rst
 
 Shift was signed off at 10 ns on both clocks, with the 4.0 ns port budgets of the table in
-section Port timing. signoff-10 read setup in shift at +491.7 ps at SS. The chains are stitched by
-location at placement and reordered by clock leaf once the clock tree is built, so the table
-below the test modes gives lengths, not order. ``make scan-shift`` shifted a random pattern
-through all eight chains of the ECO's routed netlist in 2,298 shifts at 10 ns, the longest chain
-plus 256 compared bits, and every chain passed (the own checks after signoff-9).
+section Port timing (SHIFT_SIGNOFF). ``make scan-shift`` shifted a random pattern through all eight
+chains of release 1.2's routed netlist in 2,298 shifts at 10 ns, the longest chain plus 256
+compared bits, and every chain passed. The same run watches the three registers that release 1.2
+put on the chains, at positions 890 and 315 of chain 2 and 532 of chain 6, and each gave the
+pattern shifted in that many cycles before (SCAN_RUN).
 
 Limits of the sign-off
 ----------------------
@@ -301,10 +306,7 @@ The items below were not checked, or rest on estimates.
 * The equivalence check of the routed netlist holds scan_en at 0, so the chains are shown by the
   shift run and the shift timing alone.
 * The four-state reset run checks control outputs, clock gate enables and unit flags, not the
-  datapath. For release 1.1 it ran on the patched RTL and on the ECO's routed netlist.
-* The three new reset registers of release 1.1 (``rst_stage_q`` and its two copies at the
-  ports) are scan flip-flops outside the eight chains, with their scan input tied to their data
-  input, so they shift no pattern.
+  datapath. For releases 1.1 and 1.2 it ran on the patched RTL and on the ECOs' routed netlists.
 * ``res_tready`` keeps the least port slack of release 1.1, 13.6 ps at SS in the flow's timing
   (26.7 ps in release 1.0), since its registers moved 25 um closer to the pin but the ECO repaired
   to a 15 ps margin.

@@ -191,25 +191,43 @@ over all modules and 19 of 20 in control logic. The ``+test=resets`` run failed 
 in which ``res_tvalid`` was still 1 at the third clk_core edge after ``core_rst_n`` fell. It has
 passed since ``res_tvalid`` was masked with the synchronized reset.
 
-Three mutants survive, and none of them changes a port:
+Three mutants survive the sign-off check, and none of them changes a port from any state that
+the design reaches. Two of them break behaviour that the specification states inside the design,
+and ``make survivor-checks`` catches them:
 
 * The power bank's SRAM write enable stuck at 1 turns the selection's power reads of bank 0 into
-  writes of the old word. Each word that selection reads is read once per subband and rewritten
-  by the next subband in that bank before it is read again.
-* A fetch cursor bit stuck at 0 in the pair counter changes only the v index staged after the
-  last pair of a pass, which reaches only lanes with no pair in that pass. Those lanes never
-  load operands.
-* A lane clock gate without the reset term in its enable stays closed during a reset only when
-  the lane is already idle, and the lane's one live flag is reloaded by the next pass start
-  before any sample arrives. The difference shows only from arbitrary power-up flop contents,
-  which the testbench cannot set through the ports. The four-state reset run shows it: on this
-  mutant ``make reset-x-r3-fails`` (run reset-3) finds the lane gate enables and flags unknown
-  after the resets in all three orders. The mutant check of the sign-off command runs the eleven
-  runs only, so it counted this mutant (lane 6's gate in signoff-5) as a survivor again.
+  writes of a stale word. Each word that selection reads is read once per subband and rewritten
+  by the next subband in that bank before it is read again, so no result changes. The store
+  writes each correlation and power word once a subband and selection reads the bank before the
+  next subband in it (specification, sections Rounding and storage, Memories and Backpressure).
+  ``tb/bse_memory_checks.sv`` therefore fails a second write to one address of a correlation or
+  power memory with no read of it between.
+* A lane clock gate without the reset term in its enable stays closed during a reset when the
+  lane is already idle, and the lane's one live flag is reloaded by the next pass start before
+  any sample arrives. The specification requires every clock gate of a domain to be open during
+  its synchronized reset (section Clocks and resets, review finding R3).
+  ``tb/bse_gate_checks.sv`` fails a unit gate whose enable is not 1 from the fifth clk_core edge
+  (the fourth pclk edge) of its domain's reset. The four-state reset run shows the same mutant:
+  ``make reset-x-r3-fails`` finds the lane gate enables and flags unknown after the resets.
 
-A comparison of the ports in every cycle between the RTL and each of these mutated netlists,
-over the eleven runs from five random start states, showed no difference. The same comparison
-showed differences for the mutants that the ``+test=test_mode`` and ``+test=errors`` runs catch.
+Both checks bind to the kit's macro and clock gate cells, which the sign-off command's bench may
+not do (its design check fails them as reaching inside the design). They therefore run as the
+project's own check: ``make survivor-checks`` runs the eleven runs with both checks in the
+four-state simulator on the RTL, with memory models of ``tests/survivors`` in place of the kit's,
+which OR each write into the stored word. ``make survivor-checks-fails`` writes each of the two
+mutants into a copy of the RTL and shows that the testbench alone passes it and that the new
+checks fail it (run survivors-1). The sign-off mutant check still counts both as survivors.
+
+A comparison of the ports in every cycle between the RTL and each of the three mutated netlists,
+over the eleven runs from five random start states, showed no difference, while it showed
+differences for the mutants that the ``+test=test_mode`` and ``+test=errors`` runs catch.
+
+The third mutant, a fetch cursor bit stuck at 0 in the pair counter, changes only the v index
+staged after the last pair of a pass, which reaches only lanes with no pair in that pass. Those
+lanes are loaded not live and never read the index, and hold their operand registers as the
+specification requires. No stated behaviour sees it, so it stays listed. An equivalence attempt
+of the fetch unit against the mutated copy ended undecided (run survivors-1), which proves
+nothing either way.
 
 Four-state reset run
 --------------------

@@ -14,8 +14,12 @@ Release 1.1 has views of its own. ``make views-1.1`` writes them by the same scr
 final layout (``build/eco1/final/bse.odb``) into ``build/views_1.1/``, and its abstract and SS and
 FF models are committed under ``views/1.1/`` and listed as rebuilt views in the ECO's sign-off
 configuration ``signoff/bse_eco1.toml``. ``make signoff`` checks them with ``make views-check``
-against the ECO's layout and the patched RTL. Release 1.0's views stay under ``views/`` and
-rebuild from its commit.
+against the ECO's layout and the patched RTL. Release 1.2 has its own in the same way: ``make
+views-1.2`` writes them from its ECO's final layout (``build/eco2/final/bse.odb``) into
+``build/views_1.2/``, and ``views/1.2/`` holds the committed abstract and SS and FF models, which
+``signoff/bse_eco2.toml`` lists as rebuilt views. Release 1.2 changes only scan wiring, so its
+views describe the same pins and arcs as release 1.1's. Release 1.0's views stay under ``views/``
+and rebuild from its commit.
 
 Views
 -----
