@@ -37,3 +37,22 @@ bse_eco1,subband_cycle_excess,20
 bse_eco1,synth_cells,72960
 bse_eco1,timed_endpoints,71124
 bse_eco1,wire_length_um,654192
+bse_eco2,bench_cycles,141427
+bse_eco2,bench_lanes,8
+bse_eco2,bench_slot_end_ns,101290
+bse_eco2,bench_slot_start_ns,1018
+bse_eco2,bench_subband_cycles,4372
+bse_eco2,cell_area_um2,14104.2
+bse_eco2,core_area_um2,40351.8
+bse_eco2,die_area_um2,42141.6
+bse_eco2,excepted_endpoints,3382
+bse_eco2,exceptions,56
+bse_eco2,hold_slack_ns,0.008057
+bse_eco2,max_delays_ns,0.709
+bse_eco2,period_ns,0.709
+bse_eco2,power_mw,124.857
+bse_eco2,setup_slack_ns,0.016203
+bse_eco2,subband_cycle_excess,20
+bse_eco2,synth_cells,72960
+bse_eco2,timed_endpoints,71127
+bse_eco2,wire_length_um,654293
