@@ -273,11 +273,13 @@ from the chain list of release 1.2's ECO and gives lengths, not order.
 .. include:: scan_chains.rst
 
 Shift was signed off at 10 ns on both clocks, with the 4.0 ns port budgets of the table in
-section Port timing (SHIFT_SIGNOFF). ``make scan-shift`` shifted a random pattern through all eight
-chains of release 1.2's routed netlist in 2,298 shifts at 10 ns, the longest chain plus 256
-compared bits, and every chain passed. The same run watches the three registers that release 1.2
-put on the chains, at positions 890 and 315 of chain 2 and 532 of chain 6, and each gave the
-pattern shifted in that many cycles before (SCAN_RUN).
+section Port timing. signoff-12 read setup in shift at +491.7 ps at SS, and hold at FF at +8.1 ps
+on the new link from the writer's reset register to ``u_writer.entries[14]``. ``make scan-shift``
+shifted a random pattern through all eight chains of release 1.2's routed netlist in 2,298 shifts
+at 10 ns, the longest chain plus 256 compared bits, and every chain passed. The same run watches
+the three registers that release 1.2 put on the chains, at positions 890 and 315 of chain 2 and
+532 of chain 6, and each gave the pattern shifted in that many cycles before (the own checks
+beside signoff-12).
 
 Limits of the sign-off
 ----------------------

@@ -371,3 +371,63 @@ the table under signoff-9, each negative case failing as it must::
     RESET-X PASS together at 6245000 ps, 8715 clk_core and 618 pclk cycles checked with 2380 and 18 flags
     VIEWS CHECK PASS
     stream: 214 ports, 0 over 20 um, farthest 19.6 um (res_tready), worst slack 13.6 ps (res_tready) PASS
+
+signoff-12: release 1.2, whole run with ``--record``
+----------------------------------------------------
+
+``signoff run signoff/bse_eco2.toml -j 8 --record`` on the working checkout of commit 1a32b99,
+with the ECO layout of run eco2-4 and the views of ``views/1.2``, passed in 65 minutes and wrote
+the configuration's 19 figures to ``runs/signoff.csv``::
+
+    PASS  frozen       8 of 8 items passed, 287 s
+            note: logic: frozen.except allows 6 changes
+    PASS  slack        36 of 36 items passed, 452 s
+    PASS  mutants      2 of 2 items passed, 3895 s
+            note: survivor 14 (all): ... u_store.power_wr_q[0] stuck at 1 at pin we_in of u_store.g_memory[0].u_power.u_macro
+            note: survivor 27 (all): ... u_fetch.cursor_v_q[2] stuck at 0 ...
+            note: survivor 90 (control): ... stuck at 0 in 'gate_en_q | lane_load | rst', in the logic of g_lane[6].u_lane.u_gate.en
+    PASS  goals        2 of 2 items passed, 0 s
+            note: cells_added = 0, with no bound
+            note: cells_removed = 0, with no bound
+            note: cells_resized = 0, with no bound
+            note: cells_moved = 0, with no bound
+            note: nets_rerouted = 9, with no bound
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse_eco2: 30 passed; not applicable: antenna, levels, faults, record
+
+The least hold slack of the block is now the writer register's new scan link, in both modes at FF
+(the scan input is timed in func too, since the multiplexer is inside the cell)::
+
+    hold/func/FF   0.008057 ns, u_writer.port_rst_q$_DFF_P_/QN to u_writer.entries[14]$_DFFE_PP_/SI
+    hold/shift/FF  0.008057 ns, u_writer.port_rst_q$_DFF_P_/QN to u_writer.entries[14]$_DFFE_PP_/SI
+    setup/shift/SS 0.49165 ns, u_registers.error_vector[2]$_DFFE_PP_/QN to u_registers.irq$_DFF_P_/D
+
+=====================================  ===================================  ===========================
+item                                   release 1.1 (signoff-10)             release 1.2 (signoff-12)
+=====================================  ===================================  ===========================
+setup, func, SS                        +16.2 ps                             +16.2 ps
+hold, func and shift, FF               +9.1 ps                              +8.1 ps, the new scan link
+setup, shift, SS                       +491.7 ps                            +491.7 ps
+static IR drop, power                  VDD 2.05%, VSS 1.97%, 124.9 mW       equal
+coverage                               99.8% of lines, 99.3% of branches    equal
+mutants                                28 of 30, 19 of 20                   equal, same survivors
+frozen                                 714 added, 171 resized, 163 moved,   0 added, removed, resized
+                                       1,744 nets rerouted                  or moved, 9 nets rerouted
+timed endpoints                        71,124                               71,127
+=====================================  ===================================  ===========================
+
+The mutant check ran the released bench alone, so it counts 14 and 90 as survivors; the checks
+that catch them run as ``make survivor-checks`` (run survivors-1 in the document Tilefish-BSE
+runs). The own checks on the 1.2 layout, run in the working checkout beside signoff-12, all
+passed, with the figures of release 1.1 but for ``res_tready``'s port slack (13.4 ps against 13.6,
+not traced further) and the scan shift, which now watches the three registers::
+
+    corner SS clock clk_core sinks 14283 insertion_max 324.5 insertion_mean 303.5 insertion_min 272.5 skew 52.0 gate_levels 2 pass
+    gated_flop_share 0.9914 (15824 of 15961 flops behind a clock gate) minimum 0.90 pass
+    power_ratio_idle 0.1184 limit 0.15 pass
+    power_ratio_quarter 0.3396 limit 0.40 pass
+    SCAN watch rst_stage_q$_DFF_P_: position 890 of chain 2, 1409 bits as expected
+    SCAN watch u_ingest.port_rst_q$_DFF_P_: position 315 of chain 2, 1984 bits as expected
+    SCAN watch u_writer.port_rst_q$_DFF_P_: position 532 of chain 6, 1767 bits as expected
+    SCAN PASS: 8 chains, 2298 shifts at 10 ns
+    stream: 214 ports, 0 over 20 um, farthest 19.6 um (res_tready), worst slack 13.4 ps (res_tready) PASS
