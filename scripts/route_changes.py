@@ -38,7 +38,7 @@ def read_nets(path):
         if text.endswith(";") and name is not None:
             head, _, routed = " ".join(lines).partition("+ ROUTED")
             pins = sorted(PIN.findall(head.split("+")[0]))
-            # each piece of wire by the layer that it starts on, so that a change can be told by layer
+            # each piece of wire under every layer that it names, so that a change can be told by layer
             pieces = collections.defaultdict(set)
             for piece in re.split(r"\bNEW\b", routed):
                 piece = piece.strip().rstrip(";").strip()
