@@ -738,16 +738,16 @@ register                              1.1 scan input                  1.2 (eco2-
                                                                       ``u_writer.entries[144]``
 ====================================  ==============================  =============================
 
-===========================================  ===========  =========  ============  ===========
+===========================================  ===========  =========  =============  ============
 connection (shift, flow's extraction)        detour (um)  same leaf  setup SS (ps)  hold FF (ps)
-===========================================  ===========  =========  ============  ===========
-``est_bank_full[1]`` to ``rst_stage_q``      35.1         0 of 2     +9,851.0      +21.0
-``rst_stage_q`` to ``est_bank_full[0]``                              +9,848.4      +23.8
-``gate_en_q`` to ``u_ingest.port_rst_q``     2.0          2 of 2     +9,829.2      +35.4
-``u_ingest.port_rst_q`` to ``ready_q``                               +9,882.8      +16.9
-``entries[144]`` to ``u_writer.port_rst_q``  73.4         0 of 2     +9,785.7      +40.0
-``u_writer.port_rst_q`` to ``entries[14]``                           +9,847.2      +8.7
-===========================================  ===========  =========  ============  ===========
+===========================================  ===========  =========  =============  ============
+``est_bank_full[1]`` to ``rst_stage_q``      35.1         0 of 2     +9,851.0       +21.0
+``rst_stage_q`` to ``est_bank_full[0]``                              +9,848.4       +23.8
+``gate_en_q`` to ``u_ingest.port_rst_q``     2.0          2 of 2     +9,829.2       +35.4
+``u_ingest.port_rst_q`` to ``ready_q``                               +9,882.8       +16.9
+``entries[144]`` to ``u_writer.port_rst_q``  73.4         0 of 2     +9,785.7       +40.0
+``u_writer.port_rst_q`` to ``entries[14]``                           +9,847.2       +8.7
+===========================================  ===========  =========  =============  ============
 
 The chains went from 2,037 / 2,038 / 2,038 / 2,038 / 2,037 / 2,042 / 2,038 / 1,690 flops to
 2,037 / 2,038 / 2,040 / 2,038 / 2,037 / 2,042 / 2,039 / 1,690, so the spread between the

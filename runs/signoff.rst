@@ -252,7 +252,7 @@ the RTL and the netlist, and the two negative cases), and ``make views-check`` (
 equivalent to the RTL). The whole target took 104 minutes with the release run beside it.
 
 signoff-8: release 1.0's configuration on its rebuilt layout, commit 10c8ea9
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 ``make signoff-1.0`` (``signoff run signoff/bse.toml -j 6``, 74 minutes) ran on the 1.0 layout of
 the working build folder, which the committed 1.0 scripts had built, and which is the start of the
@@ -431,3 +431,55 @@ not traced further) and the scan shift, which now watches the three registers::
     SCAN watch u_writer.port_rst_q$_DFF_P_: position 532 of chain 6, 1767 bits as expected
     SCAN PASS: 8 chains, 2298 shifts at 10 ns
     stream: 214 ports, 0 over 20 um, farthest 19.6 um (res_tready), worst slack 13.4 ps (res_tready) PASS
+
+signoff-13: release 1.2, ``make signoff`` in a clean clone of commit e548c9b
+-----------------------------------------------------------------------------
+
+With the record rows of signoff-12 committed, ``make signoff`` in a clean clone, with an empty
+HOME, rebuilt releases 1.0 and 1.1 and the scan ECO of release 1.2, ran the command on the 1.2
+layout and then the project's own checks (``make own-checks-1.2``), and ended with status 0
+after 126 minutes (71 minutes in the command, with signoff-14 and a CI rehearsal sharing
+the machine)::
+
+    PASS  frozen       8 of 8 items passed, 357 s
+    PASS  slack        36 of 36 items passed, 369 s
+    PASS  gatesim      22 of 22 items passed, 4178 s
+    PASS  mutants      2 of 2 items passed, 4269 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+The rebuilt DEFs of releases 1.1 and 1.2 are byte for byte those of the working build, the ECO
+chose the same three joins, and every figure equals signoff-12's. The clone had no locked copy to
+compare, so the lock check did not apply there; signoff-12 passed it. The own checks gave the
+results listed under signoff-12, and each negative case failed as it must::
+
+    corner SS clock clk_core sinks 14283 insertion_max 324.5 insertion_mean 303.5 insertion_min 272.5 skew 52.0 gate_levels 2 pass
+    metrics: PASS
+    power_ratio_idle 0.1184 limit 0.15 pass
+    power_ratio_quarter 0.3396 limit 0.40 pass
+    SCAN watch rst_stage_q$_DFF_P_: position 890 of chain 2, 1409 bits as expected
+    SCAN watch u_ingest.port_rst_q$_DFF_P_: position 315 of chain 2, 1984 bits as expected
+    SCAN watch u_writer.port_rst_q$_DFF_P_: position 532 of chain 6, 1767 bits as expected
+    SCAN PASS: 8 chains, 2298 shifts at 10 ns
+    SCAN watch u_writer.port_rst_q$_DFF_P_ MISS: position 532 of chain 6, 885 of 1767 bits wrong  (negative case)
+    RESET-X PASS together at 6245000 ps, 8715 clk_core and 618 pclk cycles checked with 2380 and 18 flags
+    VIEWS CHECK PASS
+    stream: 214 ports, 0 over 20 um, farthest 19.6 um (res_tready), worst slack 13.4 ps (res_tready) PASS
+    +test=workload: BENCH PASS  (and the ten other runs, with the survivor checks)
+    power_write: caught, BENCH FAIL: ... u_power.u_macro.u_memory_check written twice at address 0 with no read between
+    lane_gate: caught, BENCH FAIL: clk_core gate ... g_lane[6] ... closed 5 edges into the core reset
+
+signoff-14: release 1.1's configuration on its rebuilt layout
+-------------------------------------------------------------
+
+``make signoff-1.1`` ran ``signoff/bse_eco1.toml`` on release 1.1's layout in the working build,
+whose DEF equals the one that signoff-13's clean rebuild made. It passed with every figure equal
+to signoff-10's, the lock and the record included::
+
+    PASS  frozen       4 of 4 items passed, 184 s
+    PASS  mutants      2 of 2 items passed, 8040 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse_eco1: 31 passed; not applicable: antenna, levels, faults
+
+    figures: ... setup_slack_ns=0.0162 hold_slack_ns=0.009106 timed_endpoints=71124 ...
