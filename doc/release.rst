@@ -1,6 +1,84 @@
 Tilefish-BSE releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``bse`` is a metal-only ECO on release 1.1's final database. ``make layout`` and
+``make eco1`` rebuild releases 1.0 and 1.1 from their committed scripts, and ``make eco2`` then
+runs ``flow/eco_scan.tcl`` on release 1.1's database (run eco2-4). The three reset registers that
+release 1.1 added (``rst_stage_q``, ``u_ingest.port_rst_q`` and ``u_writer.port_rst_q``) join
+chains 2 and 6, each between two neighbours chosen by leaf, detour and the shift hold of the new
+links, so every flop stands on a chain again. Only the scan inputs of those three registers and of
+the neighbour behind each changed, and only their nine nets were routed again, on M1 to M7. No
+cell, fill cell, clock tree cell, pin or outline changed, and no delay cell was needed. The RTL,
+testbench and port behaviour are those of release 1.1.
+
+Release 1.2 also adds two checks inside the design, ``make survivor-checks``, which catch two of
+the three mutants that survive the sign-off's mutant check, and lists the third with its reasons
+(document Tilefish-BSE verification, section Mutants).
+
+Sign-off
+~~~~~~~~
+
+==============================================  ==================================================
+run                                             result
+==============================================  ==================================================
+signoff-13, ``make signoff``, clean clone of    SIGNOFF PASS, 30 checks passed, the figures within
+commit e548c9b                                  2% of ``runs/signoff.csv``, and every own check
+                                                passed on the 1.2 layout
+signoff-12, ``--record`` on commit 1a32b99      SIGNOFF PASS, 30 checks passed, the lock included,
+                                                and the 19 figures written to ``runs/signoff.csv``;
+                                                the own checks passed on the same layout
+signoff-14, ``make signoff-1.1`` on the         SIGNOFF PASS on ``signoff/bse_eco1.toml``, 31
+rebuilt 1.1 layout                              checks passed, the figures equal to signoff-10's
+==============================================  ==================================================
+
+=======================================  ==============================================
+figure                                   value
+=======================================  ==============================================
+setup, func, SS                          +16.2 ps
+hold, func and shift, FF                 +8.1 ps, on the writer register's new scan link
+setup, shift, SS                         +491.7 ps
+clk_core insertion at SS, flow report    324.5 ps max, 303.5 ps mean, 52.0 ps skew
+static IR drop                           VDD 2.05%, VSS 1.97%
+idle and quarter load against full       11.8% and 34.0% of 12.579 mW
+SLVT share, gated flops                  16.8%, 99.1% (15,824 of 15,961)
+flops on scan chains                     15,961 of 15,961, chain lengths 2,037 to 2,042
+                                         in clk_core and 1,690 in pclk
+stream port to register, farthest        19.6 um (``res_tready``), 20 um allowed
+frozen check                             0 cells added, removed, resized or moved,
+                                         9 nets rerouted
+=======================================  ==============================================
+
+The timing, drop and frozen figures come from signoff-12 and signoff-13, which agree, and the rest
+from the project's own checks that ``make signoff`` ran after signoff-13 (``make
+own-checks-1.2``), with the same results as beside signoff-12.
+
+Views
+~~~~~
+
+``make views-1.2`` writes every view of release 1.2 to ``build/views_1.2/``, from the ECO's
+layout. Its abstract and SS and FF timing models are committed under ``views/1.2/``, and the
+sign-off's rebuilt check of ``signoff/bse_eco2.toml`` holds them equal to a fresh build. They
+describe the same pins and arcs as release 1.1's.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off's mutant check still counts the three mutants as survivors, since its bench may
+  see only the ports. Two of them are caught by ``make survivor-checks``, which runs on the RTL
+  alone; the third (a fetch cursor bit) stays listed, and an equivalence attempt on it was
+  undecided.
+* The least hold slack, +8.1 ps at FF, is the new scan link into ``u_writer.entries[14]``, whose
+  register is clocked from the ungated tree while its neighbours sit behind the writer's gate.
+* The kit has one extraction rule set, so one SPEF serves every corner.
+* The SRAMs have typical timing views and abstract layouts only, so their paths and power are
+  estimates, the GDS holds them as empty cells, and the LVS and antenna checks are the sign-off
+  command's reduced forms.
+* ``res_tready`` keeps the least port slack, 13.4 ps at SS in the port check.
+* No capture mode is constrained, and no test patterns or fault coverage were produced.
+
 Release 1.1
 -----------
 
