@@ -17,18 +17,19 @@ image as release 1.1's, since release 1.2 changed nine short nets.
 releases 1.0 and 1.1 and the scan ECO of release 1.2 and gave SIGNOFF PASS on
 `signoff/bse_eco2.toml`, in both modes at every corner, with the goals, the frozen check and the
 record met, and the project's own checks all passed on the 1.2 layout (run signoff-13 in
-`runs/signoff.rst`). Every flop stands on a scan chain, every stream port meets its registers within 20 um of
-its pin, and `signoff/pending` is empty.
+`runs/signoff.rst`). Every flop stands on a scan chain, every stream port meets its registers
+within 20 um of its pin, and `signoff/pending` is empty.
 
 Release 1.2 is a metal-only ECO on release 1.1's final database (`flow/eco_scan.tcl`,
 `flow/eco2.mk`). It puts the three reset registers that release 1.1 added on the clk_core scan
 chains by rewiring scan inputs alone, and reroutes only the nine nets that changed. Its sign-off
 configuration is `signoff/bse_eco2.toml`, with a frozen start at release 1.1's final DEF that keeps
-cells, fill, places, clock tree, pins and outline. Release 1.1 is an ECO on release 1.0's final
+cells, fill, places, clock tree, logic (the six rewired scan inputs aside), pins and outline. The
+survivor checks of release 1.2 stand in `tb/` beside the locked testbench, in files of their own. Release 1.1 is an ECO on release 1.0's final
 database (`flow/eco_ports.tcl`, `flow/eco1.mk`) that moves the registers of every stream port to
 within 20 um of its pin, with the RTL patch `eco/rtl.patch` that adds a reset stage and its copies
-at the `est_tready` and `res_tvalid` pins. The released RTL and testbench in `rtl/` and `tb/` stay
-as they were, and make applies the patches in `eco/` to copies under `build/eco1/src`. `make
+at the `est_tready` and `res_tvalid` pins. The released RTL in `rtl/` and testbench `tb/bse_tb.sv`
+stay as they were, and make applies the patches in `eco/` to copies under `build/eco1/src`. `make
 signoff-1.1` runs release 1.1's configuration on its rebuilt layout (signoff-14) and `make
 signoff-1.0` release 1.0's (signoff-8, SIGNOFF PASS). `doc/release.rst` names the three releases
 and their runs.
@@ -41,8 +42,9 @@ locked, and release 1.1 changes them only through `eco/`.
 ## Targets and results
 
 "signoff" is the whole run of `signoff/bse_eco2.toml` on the layout of release 1.2 (signoff-12 on
-commit `1a32b99`, whose figures signoff-13 in a clean clone of commit `e548c9b` repeated), "flow" the ECO's own report (run eco2-4 in `runs/runs.rst`), and
-the `make` targets the project's own checks on the same layout.
+commit `1a32b99`, whose figures signoff-13 repeated in a clean clone of commit `e548c9b`), "flow"
+the ECO's own report (run eco2-4 in `runs/runs.rst`), and the `make` targets the project's own
+checks that `make signoff` ran on the same layout after signoff-13.
 
 | target | limit | result | run |
 |---|---|---|---|
