@@ -1,4 +1,7 @@
-lassign $argv out_dir threads
+lassign $argv out_dir threads sdc_file
+if {$sdc_file eq ""} {
+    set sdc_file constraints/bse_func.sdc
+}
 set file_list $out_dir/files.f
 set platform /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(FLOW_HOME)]} {
@@ -47,12 +50,12 @@ set_reset_gates -where_needed
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # constraints of the functional mode, without the crossing bounds
-set sdc_channel [open constraints/bse_func.sdc r]
+set sdc_channel [open $sdc_file r]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
 set crossings [string first "# crossings between clk_core and pclk" $sdc_text]
 if {$crossings < 0} {
-    error "constraints/bse_func.sdc has no crossing section"
+    error "$sdc_file has no crossing section"
 }
 set sdc_text [string range $sdc_text 0 [expr {$crossings - 1}]]
 set sdc_channel [open $out_dir/bse_func_synth.sdc w]
