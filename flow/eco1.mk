@@ -61,16 +61,19 @@ eco1-picture: $(ECO1_FINAL)/bse.gds
 # the largest distance from each stream port's pin to the registers that it meets or that drive it, on a layout
 PORT_LAYOUT ?= $(ECO1_FINAL)
 PORT_DISTANCE_LIMIT = 20
-PORT_CHECK = PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(abspath constraints/bse_func.sdc) ROUTED=1 \
+PORT_SDC ?= constraints/bse_func.sdc
+PORT_CHECK = PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(abspath $(PORT_SDC)) ROUTED=1 \
   DISTANCE_LIMIT=$(PORT_DISTANCE_LIMIT) $(PNR_EXE) -threads $(FLOW_THREADS) -exit scripts/port_distance.tcl
 
 port-check: $(PORT_LAYOUT)/bse.gds
 	ODB_FILE=$(PORT_LAYOUT)/bse.odb REPORT_FILE=$(PORT_LAYOUT)/port_distance.txt $(PORT_CHECK)
 
 # the check must fail on release 1.0's layout, where the registers stand up to 158 um from their pins
-port-check-fails: $(FLOW_FINAL)/bse.gds
-	! ODB_FILE=$(FLOW_FINAL)/bse.odb REPORT_FILE=$(FLOW_FINAL)/port_distance.txt $(PORT_CHECK)
-	grep -q '^stream: .* FAIL$$' $(FLOW_FINAL)/port_distance.txt
+PORT_BAD_LAYOUT ?= $(FLOW_FINAL)
+
+port-check-fails: $(PORT_BAD_LAYOUT)/bse.gds
+	! ODB_FILE=$(PORT_BAD_LAYOUT)/bse.odb REPORT_FILE=$(PORT_BAD_LAYOUT)/port_distance.txt $(PORT_CHECK)
+	grep -q '^stream: .* FAIL$$' $(PORT_BAD_LAYOUT)/port_distance.txt
 
 # negative slack and router violations of the ECO's layout, unless signoff/pending lists them
 route-check-eco1: $(ECO1_FINAL)/bse.gds

@@ -1,6 +1,8 @@
 FLOW_BUILD ?= build/bse
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/bse_func.sdc
+FLOW_SHIFT_SDC ?= constraints/bse_shift.sdc
+FLOW_CONFIG ?= flow/config.mk
 FLOW_THREADS ?= 8
 FLOW_PYTHON ?= openroad -python -exit
 FLOW_PICTURE ?= openroad -no_init -exit
@@ -28,7 +30,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) \
@@ -66,7 +68,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_FLOORPLAN)/floor
 
 # each stage is run whole, since its hooks are no dependencies of the flow's own rules; every stage reads the
 # whole configuration, the clock and route settings included
-FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/clock.mk flow/route.mk flow/dont_use.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
+FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/config.mk flow/clock.mk flow/route.mk flow/dont_use.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
   flow/layer_rc.tcl scripts/scan_swap.tcl
 
 $(FLOW_FLOORPLAN)/bse.def: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_INPUTS)
@@ -75,7 +77,7 @@ $(FLOW_FLOORPLAN)/bse.def: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_INPUTS)
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_FLOORPLAN)/bse.odb
 	$(call FLOW_WRITE_DEF,$(FLOW_FLOORPLAN)/bse.odb,$@)
 
-$(FLOW_PLACE)/bse.def: $(FLOW_FLOORPLAN)/bse.def scripts/scan_stitch.tcl
+$(FLOW_PLACE)/bse.def: $(FLOW_FLOORPLAN)/bse.def scripts/scan_stitch.tcl $(FLOW_PLACE_INPUTS)
 	$(FLOW_MAKE) clean_place
 	$(FLOW_MAKE) place place_repair_timing
 	mkdir -p $(FLOW_PLACE)
@@ -252,14 +254,13 @@ VIEW_SESSION = PLATFORM_DIR=$(FLOW_PLATFORM) ODB_FILE=$(VIEW_LAYOUT)/bse.odb VIE
 
 views: $(VIEW_DIR)/bse_SS.lib
 
-$(VIEW_DIR)/bse_SS.lib: $(VIEW_LAYOUT)/bse.gds flow/write_views.tcl constraints/bse_func.sdc constraints/bse_shift.sdc
+$(VIEW_DIR)/bse_SS.lib: $(VIEW_LAYOUT)/bse.gds flow/write_views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	cp $(VIEW_LAYOUT)/bse.gds $(VIEW_LAYOUT)/bse.odb $(VIEW_DIR)/
 	VIEW_STEP=layout VIEW_CORNERS=SS $(call VIEW_SESSION,layout)
-	set -e; for mode in func shift; do \
-	  VIEW_STEP=sdc VIEW_CORNERS="SS FF" VIEW_MODE=$$mode SDC_FILE=constraints/bse_$$mode.sdc $(call VIEW_SESSION,sdc_$$mode); \
-	done
+	VIEW_STEP=sdc VIEW_CORNERS="SS FF" VIEW_MODE=func SDC_FILE=$(FLOW_SDC) $(call VIEW_SESSION,sdc_func)
+	VIEW_STEP=sdc VIEW_CORNERS="SS FF" VIEW_MODE=shift SDC_FILE=$(FLOW_SHIFT_SDC) $(call VIEW_SESSION,sdc_shift)
 	grep -v '^set_driving_cell' $(VIEW_DIR)/bse_func.sdc > $(VIEW_DIR)/model.sdc
 	set -e; for corner in $(VIEW_CORNERS); do \
 	  VIEW_STEP=model VIEW_CORNERS=$$corner SDC_FILE=$(VIEW_DIR)/model.sdc $(call VIEW_SESSION,model_$$corner); \
@@ -276,8 +277,9 @@ views-commit: $(VIEW_DIR)/bse_SS.lib
 	cp $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_COMMITTED))) $(VIEW_COMMIT_DIR)/
 
 # abstract against the layout and the floorplan, models against the port budgets, netlists against each other and the RTL
+VIEW_REFERENCE ?=
 VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(VIEW_LAYOUT)/bse.def --floorplan $(FLOW_FLOORPLAN)/floorplan.json \
-  --floorplan-script flow/floorplan.py --sdc constraints/bse_func.sdc
+  --floorplan-script flow/floorplan.py --sdc $(FLOW_SDC) $(if $(VIEW_REFERENCE),--reference-lef $(VIEW_REFERENCE))
 VIEW_ABSTRACT = --lef $(VIEW_DIR)/bse.lef
 VIEW_MODELS = --liberty SS=$(VIEW_DIR)/bse_SS.lib --liberty FF=$(VIEW_DIR)/bse_FF.lib
 VIEW_LIMITS = --limits signoff/bse.limits.toml
@@ -321,3 +323,12 @@ views-check-fails: $(VIEW_DIR)/bse_SS.lib
 	  liberty SS est_\* res_\* clock-to-output)
 	$(call VIEW_CHECK_FAILS,netlist,$(VIEW_ABSTRACT) $(VIEW_MODELS) $(VIEW_LIMITS) \
 	  --netlist $(VIEW_DIR)/bse.v --physical-netlist $(VIEW_DIR)/bad/physical.v,netlists)
+	$(if $(VIEW_REFERENCE),$(MAKE) --no-print-directory view-reference-fails)
+
+# with a reference abstract, the check must fail once a pin of the reference has moved
+.PHONY: view-reference-fails
+view-reference-fails: $(VIEW_DIR)/bse_SS.lib
+	sed -e '/^  PIN est_tdata\[0\]$$/,/^  END est_tdata\[0\]$$/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  100.008 0 100.032 0.084 ;/}' \
+	  $(VIEW_REFERENCE) > $(VIEW_DIR)/bad/reference.lef
+	$(call VIEW_CHECK_FAILS,reference,$(VIEW_ABSTRACT) $(VIEW_MODELS) $(VIEW_LIMITS) $(VIEW_NETLISTS) \
+	  --reference-lef $(VIEW_DIR)/bad/reference.lef,lef against reference)

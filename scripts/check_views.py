@@ -276,6 +276,24 @@ def check_lef(lef, layout, plan, layers):
                + (", " + ", ".join(problems) if problems else ""))
 
 
+def check_reference(lef, reference, path):
+    # a drop-in for another release: the same outline, and every pin with the same direction, layers and shapes
+    problems = []
+    if (lef["size"], lef["origin"]) != (reference["size"], reference["origin"]):
+        problems.append(f"SIZE {lef['size'][0]:.3f} by {lef['size'][1]:.3f} um against "
+                        f"{reference['size'][0]:.3f} by {reference['size'][1]:.3f} um")
+    missing = sorted(set(reference["pins"]) - set(lef["pins"]))
+    extra = sorted(set(lef["pins"]) - set(reference["pins"]))
+    moved = sorted(name for name in set(lef["pins"]) & set(reference["pins"])
+                   if lef["pins"][name]["direction"] != reference["pins"][name]["direction"]
+                   or sorted(lef["pins"][name]["shapes"]) != sorted(reference["pins"][name]["shapes"]))
+    problems += [f"{name} missing" for name in missing[:4]] + [f"{name} not in {path}" for name in extra[:4]]
+    problems += [f"{name} differs" for name in moved[:4]]
+    report("lef against reference", not problems and bool(reference["pins"]),
+           f"{len(reference['pins'])} pins and the outline of {path}: {len(missing)} missing, {len(extra)} added, "
+           f"{len(moved)} changed" + (", " + "; ".join(problems) if problems else ""))
+
+
 # timing models
 
 def liberty_tokens(text, path):
@@ -621,6 +639,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan step")
     parser.add_argument("--floorplan-script", required=True, help="flow/floorplan.py, for the pin layers")
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--reference-lef", help="abstract of a release whose outline and pins this one must keep")
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE",
                         help="timing model of a corner, slowest first")
     parser.add_argument("--sdc", required=True, help="func constraints, for the clock ports")
@@ -636,6 +655,8 @@ def main():
         plan = json.load(open(args.floorplan))["pins"]
         layers = pin_layers(args.floorplan_script)
         check_lef(read_lef(args.lef), layout, plan, layers)
+        if args.reference_lef:
+            check_reference(read_lef(args.lef), read_lef(args.reference_lef), args.reference_lef)
 
         sdc = open(args.sdc).read()
         clock_ports = set(re.findall(r"^\s*create_clock\b.*\[get_ports\s+\{?([\w\[\]]+)\}?\]", sdc, re.M))
