@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
+-include flow/grade.mk
 -include scripts/metrics.mk
 -include tests/checks.mk
 
@@ -80,7 +81,7 @@ bench:
 # the bench needs no layout, so it runs beside the flow, which keeps its own order, and its mutants take most
 # cores once the flow has ended; the equivalence of the routed netlist stands for that of the synthesized one
 CI_FLOW = synth place early place-check layout route-check route-check-fails eco1 route-check-eco1 eco2 route-check-eco2 \
-  layout-checks equiv-layout crossings
+  layout-checks equiv-layout crossings grade-1500-layout early-1500 route-check-1500 equiv-1500
 
 ci: model-test
 	$(MAKE) --no-print-directory -j 2 ci-flow bench
@@ -88,8 +89,8 @@ ci: model-test
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW)
 
-# the whole sign-off run: release 1.0 is rebuilt, then the ECOs of releases 1.1 and 1.2, and both the sign-off command
-# and the own checks judge the last ECO's layout
+# the whole sign-off run: release 1.0 is rebuilt, then the ECOs of releases 1.1 and 1.2 and the 1.5 GHz grade of
+# release 1.3, and both the sign-off command and the own checks judge release 1.2's and the grade's layouts
 ECO_CONFIG = signoff/bse_eco2.toml
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails \
@@ -113,9 +114,21 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: views-1.1 views-commit-1.1 own-checks-1.1 views-1.2 views-commit-1.2 own-checks-1.2 signoff-1.1
 
-signoff: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN)
+SIGNOFF_SIDE_BY_SIDE ?= 1
+
+.PHONY: signoff-runs signoff-run-1.2 signoff-run-1500
+
+signoff: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN) grade-1500-layout views-1500 $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) signoff-runs
+	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) own-checks-1.2 own-checks-1500
+
+signoff-runs: signoff-run-1.2 signoff-run-1500
+
+signoff-run-1.2:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
-	$(MAKE) --no-print-directory own-checks-1.2
+
+signoff-run-1500:
+	signoff run signoff/bse_1500.toml -j $(SIGNOFF_CORES) --out build/signoff_1500
 
 own-checks-1.1:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO1_CHECKS)

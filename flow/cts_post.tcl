@@ -46,6 +46,7 @@ proc term_center { term } {
 # can spare.
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set memory_index 0
+set memory_branches [dict create]
 foreach memory_name [lsort [dict keys $::memory_clock_nets]] {
   set memory [$block findInst $memory_name]
   set clock_pin [$memory findITerm clk]
@@ -79,6 +80,7 @@ foreach memory_name [lsort [dict keys $::memory_clock_nets]] {
   }
   if { $driver != "" && [regexp {^BUF} [[$driver getMaster] getName]] } {
     set branch [[$driver findITerm A] getNet]
+    set beside $branch
     set upper [net_driver_inst $branch]
     if { $upper != "" && [regexp {^BUF} [[$upper getMaster] getName]] } {
       set branch [[$upper findITerm A] getNet]
@@ -91,12 +93,68 @@ foreach memory_name [lsort [dict keys $::memory_clock_nets]] {
     $clock_pin connect $memory_net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
+    dict set memory_branches $memory_name [list $buffer $beside $branch $best_net]
     puts "memory $memory_name: [[$buffer getMaster] getName] beside [$driver getName] on [$branch getName], nearest register [expr { $best_distance / 1000.0 }] um"
   } else {
     $clock_pin connect $best_net
     puts "memory $memory_name: on [$best_net getName]"
   }
   incr memory_index
+}
+
+# Where the level above a leaf buffer is far up the tree, a memory hung there leads its registers by more than the
+# skew limit can spare. With MEMORY_CLOCK_LEAD set, each memory takes the branch, above the leaf buffer or beside
+# it, and the buffer of MEMORY_CLOCK_BUFFERS that bring its clock nearest that lead (ps) ahead of the mean arrival of
+# the registers on its leaf.
+proc clock_arrival { pin_name } {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc leaf_mean_arrival { leaf } {
+  set sum 0.0
+  set count 0
+  foreach term [$leaf getITerms] {
+    if { [$term isOutputSignal] || ![regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]] } {
+      continue
+    }
+    set sum [expr { $sum + [clock_arrival "[[$term getInst] getName]/[[$term getMTerm] getName]"] }]
+    incr count
+  }
+  expr { $count ? $sum / $count : 0.0 }
+}
+
+proc hang_memory_buffer { buffer net master } {
+  [$buffer findITerm A] disconnect
+  $buffer swapMaster $master
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+}
+
+if { [info exists ::env(MEMORY_CLOCK_LEAD)] } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach memory_name [lsort [dict keys $memory_branches]] {
+    lassign [dict get $memory_branches $memory_name] buffer beside above leaf
+    set target [expr { [leaf_mean_arrival $leaf] - $::env(MEMORY_CLOCK_LEAD) }]
+    set best ""
+    set tried {}
+    foreach branch {above beside} net [list $above $beside] {
+      foreach master_name $::env(MEMORY_CLOCK_BUFFERS) {
+        set master [[ord::get_db] findMaster $master_name]
+        hang_memory_buffer $buffer $net $master
+        set arrival [clock_arrival "$memory_name/clk"]
+        lappend tried [format "%s %s %.1f" $branch $master_name $arrival]
+        if { $best == "" || abs($arrival - $target) < [lindex $best 0] } {
+          set best [list [expr { abs($arrival - $target) }] $net $master $branch]
+        }
+      }
+    }
+    lassign $best distance net master branch
+    hang_memory_buffer $buffer $net $master
+    puts [format "memory %s: target %.1f, hung %s by %s, %.1f off; tried %s" $memory_name $target $branch \
+      [$master getName] $distance [join $tried ", "]]
+  }
+  unset_propagated_clock [all_clocks]
 }
 
 # scan chains in clock-leaf order
