@@ -1,4 +1,4 @@
-lassign $argv out_dir threads sdc_file
+lassign $argv out_dir threads sdc_file design_rules
 if {$sdc_file eq ""} {
     set sdc_file constraints/bse_func.sdc
 }
@@ -41,7 +41,7 @@ close $channel
 read_rtl -top bse {*}$files
 
 # registers stay by name and polarity, for the register-level checks
-set_design_rules -same_polarity
+set_design_rules -same_polarity {*}$design_rules
 set_register_policy keep
 set_keep_registers
 set_reset_gates -where_needed

@@ -12,6 +12,11 @@ SYNTH_NETLIST = $(SYNTH_DIR)/bse.v
 SYNTH_HINTS = $(SYNTH_DIR)/hints
 SYNTH_SUMMARY = grep -h -E 'FLOW-040|SEQ-011' $(SYNTH_DIR)/synth.log
 
+# the 1.5 GHz grade: its synthesis also builds a choice whose select may be unknown after a reset from the bits on
+# which its arms agree, where a four-state run of the cells needs it; without that, a control flag of the APB
+# registers stayed unknown in the gate-level reset run that starts the APB reset first
+GRADE_SYNTH_RULES = -needed_arms
+
 # four-state simulation: a file list, then --top and --seed
 SIM = $(SIM_EXE) sim
 
