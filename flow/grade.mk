@@ -19,7 +19,7 @@ $(GRADE_SYNTH_DIR)/bse.v: $(ECO1_DESIGN) $(GRADE_FUNC_SDC) tools/synth.tcl tools
 	rm -rf $(GRADE_SYNTH_DIR)
 	mkdir -p $(GRADE_SYNTH_DIR)
 	printf '%s\n' $(ECO1_RTL_FILES) > $(GRADE_SYNTH_DIR)/files.f
-	$(SYNTH_EXE) tools/synth.tcl $(GRADE_SYNTH_DIR) $(SYNTH_THREADS) $(GRADE_FUNC_SDC) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_EXE) tools/synth.tcl $(GRADE_SYNTH_DIR) $(SYNTH_THREADS) $(GRADE_FUNC_SDC) "$(GRADE_SYNTH_RULES)" > $(GRADE_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -n 30 $(GRADE_SYNTH_DIR)/synth.log; exit 1)
 	grep -h -E 'FLOW-040|SEQ-011' $(GRADE_SYNTH_DIR)/synth.log
 
@@ -58,14 +58,20 @@ views-commit-1500: $(GRADE_SYNTH_DIR)/bse.v
 GRADE_CHECKS = $(GRADE_FLOW) $(GRADE_VIEWS) CLOCK_LAYOUT=$(GRADE_FINAL) METRICS_LAYOUT=$(GRADE_BUILD)/final \
   METRICS_START_DEF=$(GRADE_BUILD)/floorplan/bse.def METRICS_SYNTH_NETLIST=$(GRADE_SYNTH_DIR)/bse.v \
   METRICS_DIR=build/metrics_1500 POWER_DIR=build/power_1500 POWER_SDC=$(GRADE_FUNC_SDC) POWER_SLOT_CYCLES=749625 \
-  POWER_PERIOD_PS=667 SCAN_SHIFT_DIR=build/scan_shift_1500 SCAN_WATCH='$(ECO2_WATCH)' \
+  POWER_PERIOD_PS=667 SCAN_SHIFT_DIR=build/scan_shift_1500 SCAN_CHAINS=$(GRADE_CHAINS) SCAN_WATCH='$(ECO2_WATCH)' \
   SCAN_BREAK='u_writer.port_rst_q$$$$_DFF_P_' RESET_X_NETLIST=$(GRADE_BUILD)/final/bse.v \
   RESET_X_RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=build/reset_x_1500 PORT_LAYOUT=$(GRADE_FINAL) \
   PORT_SDC=$(GRADE_FUNC_SDC) PORT_BAD_LAYOUT=$(abspath build/bse/final)
 GRADE_OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails
 
-own-checks-1500: $(GRADE_SYNTH_DIR)/bse.v
+# the chains as stitched in the final database, traced from the scan ports, with every flop's position
+GRADE_CHAINS = $(GRADE_BUILD)/final/scan_chains.txt
+
+$(GRADE_CHAINS): $(GRADE_FINAL)/bse.gds scripts/scan_chain_list.tcl
+	ODB_FILE=$(GRADE_FINAL)/bse.odb CHAIN_FILE=$@ $(PNR_EXE) -exit scripts/scan_chain_list.tcl
+
+own-checks-1500: $(GRADE_SYNTH_DIR)/bse.v $(GRADE_CHAINS)
 	$(MAKE) --no-print-directory -k $(GRADE_OWN_CHECKS) $(GRADE_CHECKS)
 
 # the grade's sign-off configuration on its layout
@@ -83,3 +89,8 @@ equiv-1500: grade-1500-layout
 # the grade's constraints and taps on its placed design
 early-1500: grade-1500-place $(GRADE_DESIGN)
 	signoff run signoff/bse_1500.toml --early $(abspath $(GRADE_BUILD))/place/bse.def --out build/signoff_early_1500
+
+# the small picture of the README: the grade's final layout picture at half its size
+.PHONY: picture-1500
+picture-1500: grade-1500-layout
+	convert $(GRADE_FINAL)/bse.png -resize 50% doc/images/bse_layout_1500.png
