@@ -82,9 +82,12 @@ signoff-1500: grade-1500-layout views-1500 $(GRADE_DESIGN)
 route-check-1500: grade-1500-layout
 	$(MAKE) --no-print-directory route-check $(GRADE_FLOW)
 
+equiv-1500: EQUIV_DIR = $(GRADE_SYNTH_DIR)/equiv_layout
 equiv-1500: grade-1500-layout
-	$(MAKE) --no-print-directory equiv-layout $(GRADE_FLOW) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
-	  RTL_FILES="$(ECO1_RTL_FILES)" LAYOUT_ODB=$(GRADE_FINAL)/bse.odb
+	mkdir -p $(GRADE_SYNTH_DIR)/layout_netlist
+	$(call NETLIST_FROM_DB,$(GRADE_FINAL)/bse.odb,$(GRADE_SYNTH_DIR)/layout_netlist/bse.v)
+	$(call STRIP_SCAN_OUT,$(GRADE_SYNTH_DIR)/layout_netlist/bse.v,$(GRADE_SYNTH_DIR)/layout_netlist/bse_without_scan_out.v)
+	$(call EQUIV_RUN,$(ECO1_RTL_FILES),$(GRADE_SYNTH_DIR)/layout_netlist/bse_without_scan_out.v,$(GRADE_SYNTH_DIR)/hints,$(EQUIV_JOB),$(EQUIV_LAYOUT_REF_OPTIONS))
 
 # the grade's constraints and taps on its placed design
 early-1500: grade-1500-place $(GRADE_DESIGN)
