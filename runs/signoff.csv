@@ -18,6 +18,25 @@ bse,subband_cycle_excess,20
 bse,synth_cells,73629
 bse,timed_endpoints,71118
 bse,wire_length_um,646840
+bse_1500,bench_cycles,141427
+bse_1500,bench_lanes,8
+bse_1500,bench_slot_end_ns,95350
+bse_1500,bench_slot_start_ns,1019
+bse_1500,bench_subband_cycles,4372
+bse_1500,cell_area_um2,14465.7
+bse_1500,core_area_um2,40351.8
+bse_1500,die_area_um2,42141.6
+bse_1500,excepted_endpoints,3382
+bse_1500,exceptions,56
+bse_1500,hold_slack_ns,0.006616
+bse_1500,max_delays_ns,0.667
+bse_1500,period_ns,0.667
+bse_1500,power_mw,135.695
+bse_1500,setup_slack_ns,0.03008
+bse_1500,subband_cycle_excess,20
+bse_1500,synth_cells,75289
+bse_1500,timed_endpoints,71125
+bse_1500,wire_length_um,682985
 bse_eco1,bench_cycles,141427
 bse_eco1,bench_lanes,8
 bse_eco1,bench_slot_end_ns,101290
