@@ -21,6 +21,16 @@ views-1.2`` writes them from its ECO's final layout (``build/eco2/final/bse.odb`
 views describe the same pins and arcs as release 1.1's. Release 1.0's views stay under ``views/``
 and rebuild from its commit.
 
+Release 1.3, the 1.5 GHz grade, is a layout of its own. ``make views-1500`` writes its views from
+``build/1500/final/bse.odb`` into ``build/views_1500/``, with the grade's constraints
+(``constraints/bse_1500_func.sdc`` and ``constraints/bse_1500_shift.sdc``) in the SDC and model
+sessions. ``views/1500/`` holds its abstract and SS and FF models, listed as rebuilt views in
+``signoff/bse_1500.toml``. The grade is a drop-in for release 1.2, so its views check also holds
+the abstract to ``views/1.2/bse.lef``: the same size and every pin with the same direction, layer
+and shapes (item ``lef against reference``, with a moved pin as its negative case). The abstract
+of the grade's first layout, run grade-4, is byte-identical to release 1.2's. Its timing models
+differ, since the clock, the cells and the tree are new.
+
 Views
 -----
 
