@@ -3,7 +3,7 @@ Tilefish-BSE integration
 
 ``bse`` is the beam SINR estimator of Tilefish-BSE, a flat hard macro in ASAP7. Its datapath and
 both AXI4-Stream ports run on clk_core at 709 ps (1.41 GHz), and its APB port on pclk at 10 ns.
-This document describes release 1.2. Its layout is release 1.0's (run closure-5, built by ``make
+This document describes release 1.2, and its section The 1.5 GHz grade describes release 1.3. Release 1.2's layout is release 1.0's (run closure-5, built by ``make
 layout`` from commit d7062fd and signed off in signoff-5) with the ECO of release 1.1 (run eco1-5,
 ``make eco1``), which moves the registers of the stream ports to their pins and adds the reset
 stage of the RTL patch ``eco/rtl.patch``, and the ECO of release 1.2 (run eco2-4, ``make eco2``),
@@ -280,6 +280,46 @@ at 10 ns, the longest chain plus 256 compared bits, and every chain passed. The 
 the three registers that release 1.2 put on the chains, at positions 890 and 315 of chain 2 and
 532 of chain 6, and each gave the pattern shifted in that many cycles before (the own checks
 beside signoff-12).
+
+The 1.5 GHz grade
+-----------------
+
+Release 1.3 is a 1.5 GHz grade of release 1.2, built from the same patched RTL in the same outline,
+pins, pin order and feed points. Its abstract equals release 1.2's, so it drops into release 1.2's
+place on the chip. The chip receives its views from ``make views-1500`` (``build/views_1500``,
+committed under ``views/1500``), and its timing models replace release 1.2's.
+
+clk_core runs at 667 ps in the functional mode. pclk, the shift mode at 10 ns on both clocks, the
+uncertainties, the derates and the drivers at the pins are release 1.2's. The port budgets stay in
+absolute time (table of the section Port timing), since the neighbours' delays do not scale with
+this block's clock. The reset inputs and the crossings between the clocks are bounded to one
+clk_core period, 667 ps.
+
+===================================================  ==========  ==========  ==========
+clk_core figure, release 1.3                         SS          FF          run
+===================================================  ==========  ==========  ==========
+insertion delay, latest sink (flow)                  309.3 ps    193.5 ps    grade-5
+insertion delay, mean over all sinks (flow)          295.4 ps    180.7 ps    grade-5
+insertion delay, earliest sink (flow)                279.7 ps    163.3 ps    grade-5
+skew over all sinks (flow)                           29.7 ps     30.1 ps     grade-5
+insertion delay, mean over the registers (sign-off)  272.1 ps    167.8 ps    signoff-15
+skew over the registers (sign-off)                   28.2 ps     not given   signoff-15
+largest offset of a port register from that mean     14.6 ps     13.8 ps     signoff-15
+===================================================  ==========  ==========  ==========
+
+The insertion cap of 380 ps and the skew limit of 60 ps are those of release 1.2, and the tree
+keeps two levels of clock gating. A chip register that sees clk_core later than the block's mean
+arrival loses the difference from the input budgets, as in release 1.2. The grade's mean lies
+10.5 ps earlier than release 1.2's (272.1 against 282.6 ps at SS), so a chip balanced to release
+1.2 sees the grade's port paths shift by that much.
+
+The grade draws 13.771 mW of standard-cell power at TT at full load over one 0.5 ms slot of
+749,625 cycles, 4.709 mW at quarter load and 1.699 mW idle (``make power`` on grade-5), against
+12.579 mW at full load for release 1.2. The SRAMs add about 8.9 mW at full load, an estimate from
+their typical-only views. The static drop with the sign-off's workload power of 135.7 mW, SRAM
+figures of the specification included, is 2.44% on VDD and 2.44% on VSS (signoff-15), so the
+chip's grid may drop only 0.56% per rail to the feed points, against 0.95% on VDD and 1.03% on VSS
+for release 1.2.
 
 Limits of the sign-off
 ----------------------
