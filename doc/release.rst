@@ -1,6 +1,89 @@
 Tilefish-BSE releases
 =====================
 
+Every release of ``bse`` keeps the outline frozen at the core and die of run reset-2 (commit
+5ff3043) and the same pins. The RTL was frozen at commit 33190d7 and changed twice since, both for
+failing orders of the four-state reset run (commits bd1eb0f and 8245cb2). Release 1.1 changes RTL
+and testbench only through the patches in ``eco/``, which make applies to copies under
+``build/eco1/src``, and releases 1.2 and 1.3 keep that patched RTL. Release 1.2 is the 1.41 GHz
+part and release 1.3 its 1.5 GHz grade.
+
+Release 1.3
+-----------
+
+Release 1.3 of ``bse`` is a 1.5 GHz speed grade of release 1.2: the same patched RTL and testbench,
+synthesized afresh with clk_core at 667 ps and taken through every stage of the flow (``make
+grade-1500``, runs grade-trial to grade-5). It is a drop-in for release 1.2's footprint. Its
+abstract ``views/1500/bse.lef`` equals ``views/1.2/bse.lef`` byte for byte, so outline, pins, pin
+order and power feed points are release 1.2's. Port budgets stay in absolute time (285 ps in,
+355 ps out on the streams, 4.5 ns on APB) and the scan shift stays at 10 ns. Its configuration is
+``signoff/bse_1500.toml``, which includes the locked ``signoff/bse_1500.limits.toml`` with its goal
+of a clk_core period of at most 667 ps.
+
+What differs from release 1.2 is the implementation alone. Synthesis targets 667 ps and builds
+choices with an unknown select from the bits on which their arms agree where a four-state run
+needs it. The registers of every stream port are held at their pins through global placement and
+their clock gates stay there. The memory clocks take the branch and buffer that put them 10 ps ahead
+of their registers, and the tree builder works to a 30 ps skew bound. The routed database gets one
+forced round of repair to an 8 ps hold margin. Release 1.2's scan ECO is not needed, since the
+three reset registers of release 1.1 are stitched by the flow.
+
+Sign-off
+~~~~~~~~
+
+==============================================  ==================================================
+run                                             result
+==============================================  ==================================================
+signoff-16, ``make signoff``, clean clone of    SIGNOFF PASS, 29 checks passed, record 21 of 21,
+commit b75fe3f                                  beside ``signoff/bse_eco2.toml`` (SIGNOFF PASS,
+                                                30 checks); every own check
+                                                passed on both layouts
+signoff-15, ``--record`` on run grade-5         SIGNOFF PASS, 29 checks passed, the lock included,
+                                                and the 19 figures written to ``runs/signoff.csv``;
+                                                the own checks passed on the same layout
+==============================================  ==================================================
+
+=======================================  ==============================================
+figure                                   value
+=======================================  ==============================================
+clk_core period                          667 ps (goal at most 667 ps)
+setup, func, SS                          +30.1 ps
+hold, func and shift, FF                 +6.6 ps, on a power SRAM's write data
+setup, shift, SS                         +374.5 ps
+clk_core insertion at SS, flow report    309.3 ps max, 295.4 ps mean, 29.7 ps skew
+port register skew at SS                 14.6 ps against 33.4 ps
+static IR drop                           VDD 2.44%, VSS 2.44% at 135.7 mW
+idle and quarter load against full       12.3% and 34.2% of 13.771 mW
+SLVT share, gated flops                  23.5%, 99.1% (15,821 of 15,961)
+flops on scan chains                     15,961 of 15,961, chain lengths 2,038 to 2,041
+                                         in clk_core and 1,690 in pclk
+stream port to register, farthest        11.8 um (``est_tvalid``), 20 um allowed
+=======================================  ==============================================
+
+The timing, drop and clock figures come from signoff-15 and the flow's report of run grade-5, and
+the rest from ``make own-checks-1500`` beside signoff-15.
+
+Views
+~~~~~
+
+``make views-1500`` writes every view of release 1.3 to ``build/views_1500/``. Its abstract and SS
+and FF timing models are committed under ``views/1500/`` and listed as rebuilt views of
+``signoff/bse_1500.toml``. ``make views-check`` on the grade also holds the abstract to release
+1.2's (document Tilefish-BSE hand-off views).
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+* The least hold slack, +6.6 ps at FF on a power SRAM's write data, is thinner than release
+  1.2's +8.1 ps, and the flow's report reads +12.2 ps there. The difference was not traced.
+* The three survivors of the sign-off's mutant check are those of release 1.2, and so are the
+  reasons and the survivor checks on the RTL, which the grade shares.
+* Idle power is 12.3% of full load against release 1.2's 11.8%, since the clock tree takes 33.1%
+  of full load at 667 ps against 31.6%.
+* The APB registers stand up to 194 um from their pins, which the specification allows for APB.
+* The SRAMs have typical timing views and abstract layouts only, and the kit has no LVS deck or
+  antenna rules, as in release 1.2. No capture mode is constrained.
+
 Release 1.2
 -----------
 
@@ -24,6 +107,8 @@ Sign-off
 ==============================================  ==================================================
 run                                             result
 ==============================================  ==================================================
+signoff-16, ``make signoff``, clean clone of    SIGNOFF PASS, 30 checks passed, record 21 of 21,
+commit b75fe3f, beside release 1.3              the layout byte for byte that of signoff-13
 signoff-13, ``make signoff``, clean clone of    SIGNOFF PASS, 30 checks passed, the figures within
 commit e548c9b                                  2% of ``runs/signoff.csv``, and every own check
                                                 passed on the 1.2 layout
@@ -77,6 +162,11 @@ Open in this release
   estimates, the GDS holds them as empty cells, and the LVS and antenna checks are the sign-off
   command's reduced forms.
 * ``res_tready`` keeps the least port slack, 13.4 ps at SS in the port check.
+* The APB registers stand up to 177 um from their pins. The specification's distance rule covers
+  the stream ports only, since the APB paths keep more than 4 ns of slack against their 4.5 ns
+  budgets.
+* The clock tree builder moves the insertion delay by up to 20 ps between netlists that differ by
+  a few hundred cells, so the 15 ps left under the 340 ps design target is no guarantee.
 * No capture mode is constrained, and no test patterns or fault coverage were produced.
 
 Release 1.1

@@ -1,9 +1,9 @@
 Sign-off runs
 =============
 
-These are the whole runs of the sign-off command, ``signoff run signoff/bse.toml`` for release 1.0
-and ``signoff run signoff/bse_eco1.toml`` for release 1.1, on layouts rebuilt from the committed
-scripts. The lines below are excerpts of the command's output and of
+These are the whole runs of the sign-off command, ``signoff run signoff/bse.toml`` for release 1.0,
+``signoff/bse_eco1.toml`` for release 1.1, ``signoff/bse_eco2.toml`` for release 1.2 and
+``signoff/bse_1500.toml`` for release 1.3, on layouts rebuilt from the committed scripts. The lines below are excerpts of the command's output and of
 ``build/signoff/report.json``. ``runs/signoff.csv`` holds the main figures of the last run, as
 the command wrote them with ``--record``.
 
@@ -483,3 +483,105 @@ to signoff-10's, the lock and the record included::
     SIGNOFF PASS bse_eco1: 31 passed; not applicable: antenna, levels, faults
 
     figures: ... setup_slack_ns=0.0162 hold_slack_ns=0.009106 timed_endpoints=71124 ...
+
+signoff-15: release 1.3, ``--record`` on run grade-5
+----------------------------------------------------
+
+``signoff run signoff/bse_1500.toml -j 8 --record`` on the grade-5 layout in the working build, on the
+files of commit 63b350a, beside the own checks, took 66 minutes with a largest process of 12.3 GB::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 462 s
+    PASS  bench        15 of 15 items passed, 1794 s
+    PASS  ir           2 of 2 items passed, 3684 s
+    PASS  mutants      2 of 2 items passed, 3968 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=====================================  ===================================  ===========================
+item                                   release 1.2 (signoff-12), 709 ps     release 1.3 (signoff-15), 667 ps
+=====================================  ===================================  ===========================
+period goal                            none                                 0.667 ns, met
+setup, func, SS                        +16.2 ps                             +30.1 ps
+hold, func and shift, FF               +8.1 ps, the new scan link           +6.6 ps, a power SRAM's
+                                                                            write data
+setup, shift, SS                       +491.7 ps                            +374.5 ps
+clk_core at the registers, SS          282.6 ps mean, 46.8 ps skew          272.1 ps mean, 28.2 ps skew
+port register skew, clk_core, SS       25.0 of 35.5 ps                      14.6 of 33.4 ps
+static IR drop, power                  VDD 2.05%, VSS 1.97%, 124.9 mW       VDD 2.44%, VSS 2.44%,
+                                                                            135.7 mW
+coverage                               99.8% of lines, 99.3% of branches    equal
+mutants                                28 of 30, 19 of 20                   equal, survivors 14, 27
+                                                                            and 90 as before
+DRC, router violations                 0 of 258 rules, 0                    0 of 258 rules, 0
+subband interval at U = 16             4,372 cycles                         equal
+timed endpoints                        71,127                               71,125
+=====================================  ===================================  ===========================
+
+A first start of this run stopped at once on a missing ``views/1500/bse.lef`` and was started
+again once the views were committed. An earlier run on grade-4 passed 20 checks, timing among
+them with setup at +34.5 ps and hold at +8.5 ps, and was stopped when the own reset run failed on
+that netlist (run grade-4 in the document Tilefish-BSE runs). The own checks on the grade-5
+layout, run in the working checkout beside signoff-15 (``make own-checks-1500``, 44 minutes), all
+passed, and each negative case failed as it must::
+
+    corner SS clock clk_core sinks 14283 insertion_max 309.3 insertion_mean 295.4 insertion_min 279.7 skew 29.7 gate_levels 2 pass
+    slvt_share 0.2349 (21078 of 89714 standard cells, taps, fill and memories aside) limit 0.35 pass
+    gated_flop_share 0.9912 (15821 of 15961 flops behind a clock gate) minimum 0.90 pass
+    start_utilization 0.6356 ((synthesized cells 11602 + memories 14045 um2) / frozen core 245.81 x 164.16 um) range 0.60 to 0.66 pass
+    power_ratio_idle 0.1234 limit 0.15 pass
+    power_ratio_quarter 0.3420 limit 0.40 pass
+    SCAN watch rst_stage_q$_DFF_P_: position 583 of chain 3, 1715 bits as expected
+    SCAN watch u_ingest.port_rst_q$_DFF_P_: position 2021 of chain 0, 277 bits as expected
+    SCAN watch u_writer.port_rst_q$_DFF_P_: position 125 of chain 6, 2173 bits as expected
+    SCAN PASS: 8 chains, 2297 shifts at 10 ns
+    RESET-X PASS apb_first at 3375000 ps, 4336 clk_core and 307 pclk cycles checked with 2379 and 18 flags
+    lef against reference: 320 pins and the outline of views/1.2/bse.lef: 0 missing, 0 added, 0 changed: pass
+    VIEWS CHECK PASS
+    stream: 214 ports, 0 over 20 um, farthest 11.8 um (est_tvalid), worst slack 29.3 ps (res_tready) PASS
+
+The least hold slack is +12.2 ps in the flow's report and +6.6 ps in the command's, on the write
+data of a power SRAM. The difference was not traced. In release 1.2 the two read +8.7 and
++8.1 ps.
+
+signoff-16: releases 1.2 and 1.3, ``make signoff`` in a clean clone of commit b75fe3f
+-------------------------------------------------------------------------------------
+
+With the record rows of signoff-15 committed, ``make signoff`` in a clean clone, with an empty
+HOME and ``SIGNOFF_CORES=6``, rebuilt releases 1.0 and 1.1, the scan ECO of release 1.2 and the
+grade from synthesis, ran the command on ``signoff/bse_eco2.toml`` and ``signoff/bse_1500.toml``
+side by side, and then both sets of own checks side by side. A CI rehearsal shared the machine
+for its first 48 minutes. The rebuild took 12 minutes and the two sign-off runs 90 minutes
+together. The highest memory in use on the machine among the samples taken was 27 GB, the CI
+rehearsal included::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse_1500: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+The rebuilt DEFs of releases 1.0, 1.1, 1.2 and 1.3 and the SS models of 1.2 and 1.3 are byte for
+byte those of the working build. The DEFs of releases 1.0 to 1.2 in that build were made before
+the grade's changes to the shared scripts, so those changes left release 1.2 as it was, and
+``signoff/bse_eco2.toml`` passed with its record unchanged. Every figure of both runs equals
+signoff-12's and signoff-15's. The clone had no locked copy to compare, so the lock check did not
+apply there; signoff-15 passed it.
+
+The own checks then ran on both layouts side by side (``make own-checks-1.2`` and ``make
+own-checks-1500``, 52 minutes), and ``make signoff`` ended with status 0 after 2 hours 34 minutes.
+Every check passed with the figures of signoff-13 and signoff-15, and each negative case failed as
+it must::
+
+    corner SS clock clk_core sinks 14283 insertion_max 324.5 insertion_mean 303.5 insertion_min 272.5 skew 52.0 gate_levels 2 pass    (1.2)
+    corner SS clock clk_core sinks 14283 insertion_max 309.3 insertion_mean 295.4 insertion_min 279.7 skew 29.7 gate_levels 2 pass    (1.3)
+    power_ratio_idle 0.1184 limit 0.15 pass / power_ratio_quarter 0.3396 limit 0.40 pass    (1.2)
+    power_ratio_idle 0.1234 limit 0.15 pass / power_ratio_quarter 0.3420 limit 0.40 pass    (1.3)
+    SCAN PASS: 8 chains, 2298 shifts at 10 ns    (1.2)
+    SCAN PASS: 8 chains, 2297 shifts at 10 ns    (1.3)
+    SCAN watch u_writer.port_rst_q$_DFF_P_ MISS: position 125 of chain 6, 1092 of 2173 bits wrong    (1.3, negative case)
+    stream: 214 ports, 0 over 20 um, farthest 19.6 um (res_tready), worst slack 13.4 ps (res_tready) PASS    (1.2)
+    stream: 214 ports, 0 over 20 um, farthest 11.8 um (est_tvalid), worst slack 29.3 ps (res_tready) PASS    (1.3)
+    metrics: PASS, VIEWS CHECK PASS, RESET-X PASS in all three orders    (both)
+    power_write: caught, lane_gate: caught    (survivor checks, RTL of both)
