@@ -1,4 +1,4 @@
-lassign $argv out_dir threads sdc_file design_rules
+lassign $argv out_dir threads sdc_file design_rules synthesis_options gating_options
 if {$sdc_file eq ""} {
     set sdc_file constraints/bse_func.sdc
 }
@@ -47,7 +47,7 @@ set_keep_registers
 set_reset_gates -where_needed
 
 # fine clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+set_clock_gating -cells ICGx1_ASAP7_75t_L {*}$gating_options
 
 # constraints of the functional mode, without the crossing bounds
 set sdc_channel [open $sdc_file r]
@@ -79,7 +79,7 @@ set_clock_groups -asynchronous -group clk_core -group pclk
 set_input_delay 0 -clock clk_core [get_ports {core_rst_n test_mode}]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$synthesis_options
 write_hints $out_dir/hints
 
 # results
