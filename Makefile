@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
 -include flow/grade.mk
+-include flow/low_power.mk
 -include scripts/metrics.mk
 -include tests/checks.mk
 

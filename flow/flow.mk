@@ -169,6 +169,17 @@ $(FLOW_GRT)/bse.def: $(FLOW_CTS)/bse.def flow/route.mk flow/fastroute.tcl
 	cp $(FLOW_REPORTS)/congestion*.rpt $(FLOW_GRT)/ 2>/dev/null || true
 	$(call FLOW_WRITE_DEF,$(FLOW_GRT)/bse.odb,$@)
 
+# netlists of the clock tree and global route stages, for a power estimate before routing
+.PHONY: cts-netlist grt-netlist
+FLOW_STAGE_NETLIST = LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(1) NETLIST_FILE=$(2) openroad -no_init -no_splash -exit flow/write_stage_netlist.tcl
+
+cts-netlist: $(FLOW_CTS)/bse.v
+
+grt-netlist: $(FLOW_GRT)/bse.v
+
+$(FLOW_CTS)/bse.v $(FLOW_GRT)/bse.v: %/bse.v: %/bse.def flow/write_stage_netlist.tcl
+	$(call FLOW_STAGE_NETLIST,$<,$@) > $(dir $@)netlist.log
+
 # detailed route, antenna check and filler cells
 route: $(FLOW_ROUTE)/bse.def
 
