@@ -15,7 +15,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-1.0 release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci ci-flow signoff
+.PHONY: signoff-1.0 release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci ci-flow ci-flow-current signoff
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -79,19 +79,26 @@ bench:
 	signoff run $(CONFIG) -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # what CI runs on every landing
-# the bench needs no layout, so it runs beside the flow, which keeps its own order, and its mutants take most
-# cores once the flow has ended; the equivalence of the routed netlist stands for that of the synthesized one
+# the bench needs no layout, so it runs beside the flow, and its mutants take most cores once the flow has ended;
+# releases 1.0 to 1.2 and the two current parts, which share only the patched sources, are built side by side; the
+# equivalence of the routed netlist stands for that of the synthesized one
 CI_FLOW = synth place early place-check layout route-check route-check-fails eco1 route-check-eco1 eco2 route-check-eco2 \
-  layout-checks equiv-layout crossings grade-1500-layout early-1500 route-check-1500 equiv-1500
+  layout-checks equiv-layout crossings
+CI_FLOW_CURRENT = grade-1500-layout early-1500 route-check-1500 equiv-1500 low-power-layout early-1.4 route-check-1.4 \
+  equiv-1.4
 
 ci: model-test
-	$(MAKE) --no-print-directory -j 2 ci-flow bench
+	$(MAKE) --no-print-directory $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory -j 3 ci-flow ci-flow-current bench
 
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW)
 
-# the whole sign-off run: release 1.0 is rebuilt, then the ECOs of releases 1.1 and 1.2 and the 1.5 GHz grade of
-# release 1.3, and both the sign-off command and the own checks judge release 1.2's and the grade's layouts
+ci-flow-current:
+	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_CURRENT)
+
+# the whole sign-off run: release 1.0 is rebuilt, then the ECOs of releases 1.1 and 1.2, the 1.5 GHz grade of release
+# 1.3 and release 1.4, and both the sign-off command and the own checks judge the two current parts, 1.4 and 1.3
 ECO_CONFIG = signoff/bse_eco2.toml
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails \
@@ -113,20 +120,20 @@ ECO2_VIEWS = VIEW_DIR=build/views_1.2 VIEW_LAYOUT=$(ECO2_FINAL) VIEW_COMMIT_DIR=
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: views-1.1 views-commit-1.1 own-checks-1.1 views-1.2 views-commit-1.2 own-checks-1.2 signoff-1.1
+.PHONY: views-1.1 views-commit-1.1 own-checks-1.1 views-1.2 views-commit-1.2 own-checks-1.2 signoff-1.1 signoff-1.2
 
 SIGNOFF_SIDE_BY_SIDE ?= 1
 
-.PHONY: signoff-runs signoff-run-1.2 signoff-run-1500
+.PHONY: signoff-runs signoff-run-1.4 signoff-run-1500
 
-signoff: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN) grade-1500-layout views-1500 $(GRADE_DESIGN)
+signoff: layout eco1 eco2 grade-1500-layout views-1500 $(GRADE_DESIGN) low-power-layout views-1.4 $(LOW_POWER_DESIGN)
 	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) signoff-runs
-	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) own-checks-1.2 own-checks-1500
+	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) own-checks-1.4 own-checks-1500
 
-signoff-runs: signoff-run-1.2 signoff-run-1500
+signoff-runs: signoff-run-1.4 signoff-run-1500
 
-signoff-run-1.2:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
+signoff-run-1.4:
+	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.4
 
 signoff-run-1500:
 	signoff run signoff/bse_1500.toml -j $(SIGNOFF_CORES) --out build/signoff_1500
@@ -157,10 +164,13 @@ signoff-1.0: layout views
 signoff-1.1: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
 	signoff run signoff/bse_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff_1.1
 
-# the release bars on the same build: nothing may be open
-release: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff_release
-	$(MAKE) --no-print-directory own-checks-1.2
+signoff-1.2: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
+
+# the release bars of the 1.41 GHz hand-off, release 1.4, on the same build: nothing may be open
+release: low-power-layout views-1.4 $(LOW_POWER_DESIGN)
+	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release
+	$(MAKE) --no-print-directory own-checks-1.4
 
 # generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
 TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)
