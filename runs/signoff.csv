@@ -75,3 +75,22 @@ bse_eco2,subband_cycle_excess,20
 bse_eco2,synth_cells,72960
 bse_eco2,timed_endpoints,71127
 bse_eco2,wire_length_um,654293
+bse_low_power,bench_cycles,141427
+bse_low_power,bench_lanes,8
+bse_low_power,bench_slot_end_ns,101290
+bse_low_power,bench_slot_start_ns,1018
+bse_low_power,bench_subband_cycles,4372
+bse_low_power,cell_area_um2,13494.3
+bse_low_power,core_area_um2,40351.8
+bse_low_power,die_area_um2,42141.6
+bse_low_power,excepted_endpoints,3382
+bse_low_power,exceptions,56
+bse_low_power,hold_slack_ns,0.011681
+bse_low_power,max_delays_ns,0.709
+bse_low_power,period_ns,0.709
+bse_low_power,power_mw,117.298
+bse_low_power,setup_slack_ns,0.028431
+bse_low_power,subband_cycle_excess,20
+bse_low_power,synth_cells,71481
+bse_low_power,timed_endpoints,67995
+bse_low_power,wire_length_um,647514
