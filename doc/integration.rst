@@ -3,7 +3,10 @@ Tilefish-BSE integration
 
 ``bse`` is the beam SINR estimator of Tilefish-BSE, a flat hard macro in ASAP7. Its datapath and
 both AXI4-Stream ports run on clk_core at 709 ps (1.41 GHz), and its APB port on pclk at 10 ns.
-This document describes release 1.2, and its section The 1.5 GHz grade describes release 1.3. Release 1.2's layout is release 1.0's (run closure-5, built by ``make
+This document describes release 1.2, whose ports, pins, budgets, resets and test access releases
+1.3 and 1.4 keep. The section Release 1.4 gives the clock tree, power and drop of release 1.4, the
+1.41 GHz part that the chip receives, and the section The 1.5 GHz grade those of release 1.3.
+Release 1.2's layout is release 1.0's (run closure-5, built by ``make
 layout`` from commit d7062fd and signed off in signoff-5) with the ECO of release 1.1 (run eco1-5,
 ``make eco1``), which moves the registers of the stream ports to their pins and adds the reset
 stage of the RTL patch ``eco/rtl.patch``, and the ECO of release 1.2 (run eco2-4, ``make eco2``),
@@ -239,9 +242,10 @@ That analysis used 124.9 mW at TT from the workload run at full activity (signof
 each 256x128 and 2 mW for each 256x64 macro, which the specification adds so that every SRAM
 counts as active. These SRAM figures rest on the kit's abstract SRAM model and are estimates.
 
-The tables below give the power at TT for three workloads over one 0.5 ms slot of 705,000 clk_core
-cycles: full load with 32 subbands at U = 16, quarter load with 8 and idle with none, and the
-split of full load by unit. Standard-cell power comes from the gate-level activity of the routed
+The tables below give release 1.4's power at TT for three workloads over one 0.5 ms slot of
+705,000 clk_core cycles: full load with 32 subbands at U = 16, quarter load with 8 and idle with
+none, and the split of full load by unit. The drop figures above are release 1.2's, and the section
+Release 1.4 gives release 1.4's. Standard-cell power comes from the gate-level activity of the routed
 netlist with extracted parasitics. SRAM power rests on the kit's abstract SRAM model, so the SRAM
 figures are estimates and are given apart.
 
@@ -280,6 +284,54 @@ at 10 ns, the longest chain plus 256 compared bits, and every chain passed. The 
 the three registers that release 1.2 put on the chains, at positions 890 and 315 of chain 2 and
 532 of chain 6, and each gave the pattern shifted in that many cycles before (the own checks
 beside signoff-12).
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.41 GHz part rebuilt from synthesis for power, and it replaces release 1.2 as
+the part that the chip receives. It keeps release 1.2's patched RTL, constraints, outline, pins,
+pin order and feed points, so everything above holds for it but the clock tree, the power and the
+drop. Its abstract equals release 1.2's byte for byte. The chip receives its views from ``make
+views-1.4`` (``build/views_1.4``, committed under ``views/1.4``), and its timing models replace
+release 1.2's.
+
+Synthesis puts up to 32 bits of one enable behind each inferred clock gate, so 589 gates stand
+where release 1.2 has 2,155, and the tree builder takes BUFx6f for the cell below each gate and
+BUFx4 to BUFx12f for the rest of the tree, under a 40 ps skew bound.
+
+===================================================  ==========  ==========  ==========
+clk_core figure, release 1.4                         SS          FF          run
+===================================================  ==========  ==========  ==========
+insertion delay, latest sink (flow)                  335.2 ps    190.6 ps    lp-2
+insertion delay, mean over all sinks (flow)          307.7 ps    174.6 ps    lp-2
+insertion delay, earliest sink (flow)                283.1 ps    159.9 ps    lp-2
+skew over all sinks (flow)                           52.1 ps     30.7 ps     lp-2
+insertion delay, mean over the registers (sign-off)  283.3 ps     162.1 ps     signoff-17
+largest offset of a port register from that mean     19.9 ps     11.9 ps     signoff-17
+===================================================  ==========  ==========  ==========
+
+The latest sinks at SS are the SRAM clock pins, which come about 10 ps after their channel
+registers on average, and the earliest are stream port registers on short branches near the
+pins. The insertion cap of 380 ps and the skew limit of 60 ps are those of release 1.2, and the
+tree keeps two levels of clock gating. The mean arrival at the registers lies 0.7 ps later than
+release 1.2's (283.3 against 282.6 ps at SS), so a chip balanced to release 1.2 needs no change for
+it.
+
+==========================  ==============  ==============  ==============  ==============
+standard-cell power at TT   full load       quarter load    idle            run
+==========================  ==============  ==============  ==============  ==============
+release 1.4                 10.618 mW       3.409 mW        0.996 mW        lp-2
+share of full load                          32.1%           9.4%
+release 1.2                 12.579 mW       4.271 mW        1.489 mW        eco2-4
+==========================  ==============  ==============  ==============  ==============
+
+Power is taken over one 0.5 ms slot of 705,000 cycles from the gate-level activity of the routed
+netlist with extracted parasitics (``make power``). At full load the clock tree takes 1.895 mW,
+the flops 3.149 mW, the other logic 5.519 mW and the hold buffers 0.055 mW (``make
+power-breakdown``). The SRAMs add about 8.9 mW at full load, an estimate from their typical-only
+views. The static drop with the sign-off's workload power of 117.3 mW, SRAM figures of the
+specification included, is 1.85% on VDD and 1.97% on VSS (signoff-17), so the chip's grid may
+drop only 1.15% on VDD and 1.03% on VSS to the feed points.
 
 The 1.5 GHz grade
 -----------------

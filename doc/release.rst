@@ -5,8 +5,86 @@ Every release of ``bse`` keeps the outline frozen at the core and die of run res
 5ff3043) and the same pins. The RTL was frozen at commit 33190d7 and changed twice since, both for
 failing orders of the four-state reset run (commits bd1eb0f and 8245cb2). Release 1.1 changes RTL
 and testbench only through the patches in ``eco/``, which make applies to copies under
-``build/eco1/src``, and releases 1.2 and 1.3 keep that patched RTL. Release 1.2 is the 1.41 GHz
-part and release 1.3 its 1.5 GHz grade.
+``build/eco1/src``, and releases 1.2, 1.3 and 1.4 keep that patched RTL. Release 1.4 is the
+1.41 GHz part that the chip receives, release 1.3 its 1.5 GHz grade, and release 1.2, the earlier
+1.41 GHz part, stays buildable with its own targets (``make eco2``, ``make signoff-1.2``).
+
+Release 1.4
+-----------
+
+Release 1.4 of ``bse`` is the 1.41 GHz part rebuilt from synthesis for power: release 1.2's
+patched RTL, testbench and constraints (``constraints/bse_func.sdc`` and ``bse_shift.sdc``), taken
+through every stage of the flow at 709 ps (``make low-power``, runs lp-0 to lp-2). It is a drop-in
+for release 1.2. Its abstract ``views/1.4/bse.lef`` equals ``views/1.2/bse.lef`` byte for byte, so
+outline, pins, pin order and power feed points are release 1.2's. Its configuration is
+``signoff/bse_low_power.toml``, which includes the locked ``signoff/bse.limits.toml`` unchanged.
+
+It takes release 1.3's steps at 709 ps, with two changes that the power breakdown of the first
+run called for. Synthesis puts up to 32 bits of one enable behind each inferred clock gate, so 589
+gates stand where release 1.2 has 2,155. The tree builder takes BUFx6f for the cell below each
+gate and BUFx4 to BUFx12f for the rest of the tree, under release 1.2's skew bound of 40 ps.
+Full-load standard-cell power at TT fell from 12.579 mW in release 1.2 to 10.618 mW, 15.6% less,
+against an aim of at most 11.32 mW, with quarter load and idle lower as well. The repair margins
+are release 1.3's: setup repair to 20 ps after the tree and 15 ps on the routed database, hold
+repair to 10 ps after the tree and 8 ps on the routed database.
+
+Sign-off
+~~~~~~~~
+
+==============================================  ==================================================
+run                                             result
+==============================================  ==================================================
+signoff-18, ``make signoff``, clean clone of    @S18
+commit c038ef1, beside release 1.3
+signoff-17, ``--record`` on run lp-2            SIGNOFF PASS, 29 checks passed, the lock included,
+                                                and the 19 figures written to ``runs/signoff.csv``;
+                                                the own checks passed on the same layout
+==============================================  ==================================================
+
+=======================================  ==============================================
+figure                                   value
+=======================================  ==============================================
+standard-cell power at TT, full load     10.618 mW (release 1.2: 12.579 mW)
+quarter load, idle                       3.409 mW (32.1%), 0.996 mW (9.4%)
+setup, func, SS                          +28.4 ps
+hold, func and shift, FF                 +11.7 ps, on a scan input; +14.5 ps at the
+                                         SRAM inputs
+setup, shift, SS                         +402.4 ps
+clk_core insertion at SS, flow report    335.2 ps max, 307.7 ps mean, 52.1 ps skew
+port register skew at SS                 19.9 ps against 35.5 ps
+static IR drop                           VDD 1.85%, VSS 1.97% at 117.3 mW
+SLVT share, gated flops                  18.0%, 99.1% (15,821 of 15,961)
+flops on scan chains                     15,961 of 15,961, 2,298 shifts through eight chains
+stream port to register, farthest        9.4 um (``res_tready``), 20 um allowed
+=======================================  ==============================================
+
+The timing, drop and clock figures come from signoff-17 and the flow's report of run lp-2, and
+the rest from ``make own-checks-1.4`` beside signoff-17.
+
+Views
+~~~~~
+
+``make views-1.4`` writes every view of release 1.4 to ``build/views_1.4/``. Its abstract and SS
+and FF timing models are committed under ``views/1.4/`` and listed as rebuilt views of
+``signoff/bse_low_power.toml``. Its timing models replace release 1.2's on the chip.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+* The flow times the routed database on the router's own extraction, which reads SRAM inputs up
+  to about 6 ps better at FF than the sign-off's (document Tilefish-BSE runs, lp-0 to lp-2). The
+  8 ps hold margin of the repair covers it, and the flow's timing was not moved to the sign-off's
+  extraction.
+* The memories are clocked about 10 ps after their channel registers at SS on average, not ahead
+  of them as the memory clock hook aims, and the hold buffers at their write data doubled against
+  run lp-0. The hook's aim was not revisited.
+* The clk_core skew over all sinks is 52.1 ps in the flow's report, 8 ps under the limit.
+* The three survivors of the sign-off's mutant check are those of release 1.2, and so are the
+  survivor checks on the RTL, which release 1.4 shares.
+* ``u_select.state[2:0]`` are ungated, as in release 1.3, since the design rule of the synthesis
+  builds that register's hold condition as logic in front of it.
+* The SRAMs have typical timing views and abstract layouts only, and the kit has no LVS deck or
+  antenna rules, as in release 1.2. No capture mode is constrained.
 
 Release 1.3
 -----------

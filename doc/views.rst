@@ -31,6 +31,14 @@ and shapes (item ``lef against reference``, with a moved pin as its negative cas
 of the grade's first layout, run grade-4, is byte-identical to release 1.2's. Its timing models
 differ, since the clock, the cells and the tree are new.
 
+Release 1.4, the 1.41 GHz part rebuilt for power, is a layout of its own too. ``make views-1.4``
+writes its views from ``build/low_power/final/bse.odb`` into ``build/views_1.4/``, with release
+1.2's constraints. ``views/1.4/`` holds its abstract and SS and FF models, listed as rebuilt views
+in ``signoff/bse_low_power.toml``, and its views check holds the abstract to ``views/1.2/bse.lef``
+as the grade's does. The abstract of run lp-2 is byte-identical to release 1.2's. Its timing
+models differ from release 1.2's, since cells and tree are new, and they replace release 1.2's on
+the chip.
+
 Views
 -----
 

@@ -585,3 +585,60 @@ it must::
     stream: 214 ports, 0 over 20 um, farthest 11.8 um (est_tvalid), worst slack 29.3 ps (res_tready) PASS    (1.3)
     metrics: PASS, VIEWS CHECK PASS, RESET-X PASS in all three orders    (both)
     power_write: caught, lane_gate: caught    (survivor checks, RTL of both)
+
+signoff-17: release 1.4, ``--record`` on run lp-2
+-------------------------------------------------
+
+``signoff run signoff/bse_low_power.toml -j 8 --record`` on the lp-2 layout in the working build,
+on the files of commit 6259459, beside the own checks and a CI rehearsal, took 62 minutes with a
+largest process of 12.1 GB::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 551 s
+    PASS  bench        15 of 15 items passed, 2712 s
+    PASS  drc          3 of 3 items passed, 3611 s
+    PASS  mutants      2 of 2 items passed, 3723 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse_low_power: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=====================================  ===================================  ===================================
+item                                   release 1.2 (signoff-12)             release 1.4 (signoff-17)
+=====================================  ===================================  ===================================
+setup, func, SS                        +16.2 ps                             +28.4 ps
+hold, func and shift, FF               +8.1 ps, the new scan link           +11.7 ps, the scan input of
+                                                                            ``u_store.power_even_q[50]``
+least hold at an SRAM input, FF        not recorded                         +14.5 ps, write data in channel 3
+setup, shift, SS                       +491.7 ps                            +402.4 ps
+clk_core at the registers, SS          282.6 ps mean, 46.8 ps skew          283.3 ps mean, 49.1 ps skew
+port register skew, clk_core, SS       25.0 of 35.5 ps                      19.9 of 35.5 ps
+static IR drop, power                  VDD 2.05%, VSS 1.97%, 124.9 mW       VDD 1.85%, VSS 1.97%, 117.3 mW
+coverage                               99.8% of lines, 99.3% of branches    equal
+mutants                                28 of 30, 19 of 20                   equal, survivors 14, 27 and 90
+DRC, router violations                 0 of 258 rules, 0                    0 of 258 rules, 0
+subband interval at U = 16             4,372 cycles                         equal
+timed endpoints                        71,127                               67,995
+=====================================  ===================================  ===================================
+
+The own checks on the lp-2 layout, run in the working checkout beside signoff-17 (``make
+own-checks-1.4``, 46 minutes), all passed, and each negative case failed as it must::
+
+    corner SS clock clk_core sinks 14283 insertion_max 335.2 insertion_mean 307.7 insertion_min 283.1 skew 52.1 gate_levels 2 pass
+    slvt_share 0.1804 (15634 of 86660 standard cells, taps, fill and memories aside) limit 0.35 pass
+    gated_flop_share 0.9912 (15821 of 15961 flops behind a clock gate) minimum 0.90 pass
+    start_utilization 0.6192 ((synthesized cells 10942 + memories 14045 um2) / frozen core 245.81 x 164.16 um) range 0.60 to 0.66 pass
+    power_ratio_idle 0.0938 limit 0.15 pass
+    power_ratio_quarter 0.3211 limit 0.40 pass
+    power breakdown: PASS
+    SCAN PASS: 8 chains, 2298 shifts at 10 ns
+    SCAN watch u_writer.port_rst_q$_DFF_P_ MISS: position 1 of chain 6, 1159 of 2298 bits wrong    (negative case)
+    RESET-X PASS apb_first at 3375000 ps, 4336 clk_core and 307 pclk cycles checked with 814 and 18 flags
+    lef against reference: 320 pins and the outline of views/1.2/bse.lef: 0 missing, 0 added, 0 changed: pass
+    VIEWS CHECK PASS
+    stream: 214 ports, 0 over 20 um, farthest 9.4 um (res_tready), worst slack 31.9 ps (res_tready) PASS
+
+Full-load standard-cell power is 10.618 mW against the 11.32 mW aim, with 3.409 mW at quarter load
+and 0.996 mW idle. The four-state reset run passed in all three orders on the patched RTL and on
+the routed netlist. The record check had no rows of ``bse_low_power`` to compare and was not
+applied; the figures it wrote are committed.
