@@ -34,8 +34,8 @@ Sign-off
 ==============================================  ==================================================
 run                                             result
 ==============================================  ==================================================
-signoff-18, ``make signoff``, clean clone of    @S18
-commit c038ef1, beside release 1.3
+signoff-18, ``make signoff``, clean clone of    started on commit c038ef1; see the document
+commit c038ef1, beside release 1.3              Sign-off runs
 signoff-17, ``--record`` on run lp-2            SIGNOFF PASS, 29 checks passed, the lock included,
                                                 and the 19 figures written to ``runs/signoff.csv``;
                                                 the own checks passed on the same layout
