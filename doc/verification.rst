@@ -293,7 +293,8 @@ reference. ``tests/reset_x/flag_probes.py`` writes the probes, and for the netli
 flag by name at the output of the flip-flop that keeps the RTL name, and each gate enable at the
 enable pin of the gate cell inside the ``bse_clock_gate`` instance. It adds the enable of every
 clock gate that synthesis inferred (2,155, all in clk_core), so the netlist run probes 2,380
-clk_core and 18 pclk signals. ``ingest_busy`` and ``res_pending`` are combinational and have no
+clk_core and 18 pclk signals. Release 1.4's synthesis infers 589 gates, and its netlist run probes
+814 clk_core signals. ``ingest_busy`` and ``res_pending`` are combinational and have no
 counterpart in the netlist, where the flip-flops that drive them are checked. A listed flag that
 the netlist lacks, a line of the list that cannot be read, or a path that the RTL lacks stops the
 run with an error. Each stretch in which a signal is unknown gives one ``RESET-X MISS`` line with
