@@ -58,13 +58,13 @@ LOW_POWER_CHAINS = $(LOW_POWER_BUILD)/final/scan_chains.txt
 $(LOW_POWER_CHAINS): $(LOW_POWER_FINAL)/bse.gds scripts/scan_chain_list.tcl
 	ODB_FILE=$(LOW_POWER_FINAL)/bse.odb CHAIN_FILE=$@ $(PNR_EXE) -exit scripts/scan_chain_list.tcl
 
-# the own checks on the layout of release 1.4, with power over one 0.5 ms slot at 709 ps beside release 1.2's
+# the own checks on the layout of release 1.4, with power over one 0.5 ms slot at 709 ps and its breakdown by cause
 LOW_POWER_STAGE ?= final
 LOW_POWER_POWER = METRICS_LAYOUT=$(LOW_POWER_BUILD)/$(LOW_POWER_STAGE) POWER_DIR=build/power_1.4$(if $(filter-out final,$(LOW_POWER_STAGE)),_$(LOW_POWER_STAGE)) \
   $(if $(filter-out final,$(LOW_POWER_STAGE)),POWER_WIRES=estimate) POWER_COMPARE=build/power_1.2
 LOW_POWER_CHECKS = $(LOW_POWER_FLOW) $(LOW_POWER_VIEWS) CLOCK_LAYOUT=$(LOW_POWER_FINAL) METRICS_LAYOUT=$(LOW_POWER_BUILD)/final \
   METRICS_START_DEF=$(LOW_POWER_BUILD)/floorplan/bse.def METRICS_SYNTH_NETLIST=$(LOW_POWER_SYNTH_DIR)/bse.v \
-  METRICS_DIR=build/metrics_1.4 POWER_DIR=build/power_1.4 POWER_COMPARE=build/power_1.2 \
+  METRICS_DIR=build/metrics_1.4 POWER_DIR=build/power_1.4 \
   SCAN_SHIFT_DIR=build/scan_shift_1.4 SCAN_CHAINS=$(LOW_POWER_CHAINS) SCAN_WATCH='$(ECO2_WATCH)' \
   SCAN_BREAK='u_writer.port_rst_q$$$$_DFF_P_' RESET_X_NETLIST=$(LOW_POWER_BUILD)/final/bse.v \
   RESET_X_RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=build/reset_x_1.4 PORT_LAYOUT=$(LOW_POWER_FINAL) \
@@ -76,8 +76,10 @@ LOW_POWER_OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power
 own-checks-1.4: $(LOW_POWER_SYNTH_DIR)/bse.v $(LOW_POWER_CHAINS)
 	$(MAKE) --no-print-directory -k $(LOW_POWER_OWN_CHECKS) $(LOW_POWER_CHECKS)
 
-# power alone, on the final layout or, with LOW_POWER_STAGE=cts or grt, on an earlier stage with estimated wires
+# power alone, on the final layout or, with LOW_POWER_STAGE=cts or grt, on an earlier stage with estimated wires,
+# beside release 1.2's, which is measured first
 power-1.4: $(LOW_POWER_SYNTH_DIR)/bse.v
+	$(MAKE) --no-print-directory power $(ECO2_CHECKS)
 	$(if $(filter-out final,$(LOW_POWER_STAGE)),$(MAKE) --no-print-directory $(LOW_POWER_STAGE)-netlist $(LOW_POWER_FLOW))
 	$(MAKE) --no-print-directory power power-breakdown $(LOW_POWER_POWER)
 
