@@ -34,8 +34,11 @@ Sign-off
 ==============================================  ==================================================
 run                                             result
 ==============================================  ==================================================
-signoff-18, ``make signoff``, clean clone of    started on commit c038ef1; see the document
-commit c038ef1, beside release 1.3              Sign-off runs
+signoff-18, ``make signoff``, clean clone of    SIGNOFF PASS, 29 checks passed, record 21 of 21,
+commit c038ef1, beside release 1.3              beside ``signoff/bse_1500.toml`` (SIGNOFF PASS);
+                                                the own checks of 1.3 passed, and 1.4's passed
+                                                once the power breakdown's comparison with 1.2
+                                                left them (commit 74432d8, rerun in the clone)
 signoff-17, ``--record`` on run lp-2            SIGNOFF PASS, 29 checks passed, the lock included,
                                                 and the 19 figures written to ``runs/signoff.csv``;
                                                 the own checks passed on the same layout

@@ -642,3 +642,42 @@ Full-load standard-cell power is 10.618 mW against the 11.32 mW aim, with 3.409 
 and 0.996 mW idle. The four-state reset run passed in all three orders on the patched RTL and on
 the routed netlist. The record check had no rows of ``bse_low_power`` to compare and was not
 applied; the figures it wrote are committed.
+
+signoff-18: releases 1.4 and 1.3, ``make signoff`` in a clean clone of commit c038ef1
+-------------------------------------------------------------------------------------
+
+With the record rows of signoff-17 committed, ``make signoff`` ran in a clean clone with an empty
+HOME. It rebuilt releases 1.0 to 1.4 from synthesis in 16 minutes, and every final DEF, with the
+abstracts and SS models of 1.3 and 1.4, is byte for byte that of the working build. The DEFs of
+releases 1.0 to 1.3 in that build date from before this release's changes to the shared scripts,
+so those changes left the older releases as they were. The two sign-off runs then took 60 minutes
+side by side, with a largest process of 9.7 GB::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse_low_power: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bse_1500: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every figure equals signoff-17's and signoff-15's. The clone had no locked copy to compare, so the
+lock check did not apply there; signoff-17 passed it.
+
+The own checks then ran on both layouts side by side for 46 minutes, and ``make signoff`` ended
+with status 2 after 2 hours 2 minutes. Every check of release 1.3 passed, and every check of
+release 1.4 but one, each negative case failing as it must::
+
+    power breakdown: FAIL missing build/power_1.2
+
+The breakdown of the own checks compared release 1.4 with release 1.2's power folder, which only
+release 1.2's own checks make, and ``make signoff`` no longer runs those. Commit 74432d8 takes the
+comparison out of the own checks and leaves it to ``make power-1.4``, which measures release 1.2
+first. ``make own-checks-1.4`` then ran again in the same clone at that commit, in 21 minutes with status
+0, and every check passed with the figures of the own checks beside signoff-17::
+
+    power breakdown: PASS
+    SCAN PASS: 8 chains, 2298 shifts at 10 ns
+    RESET-X PASS apb_first at 3375000 ps, 4336 clk_core and 307 pclk cycles checked with 814 and 18 flags
+    VIEWS CHECK PASS
+    stream: 214 ports, 0 over 20 um, farthest 9.4 um (res_tready), worst slack 31.9 ps (res_tready) PASS
+
+The sign-off runs were not repeated after that commit, which changes only the own checks' make
+include.

@@ -18,14 +18,16 @@ The picture is the routed layout of release 1.4 (`make picture-1.4`, run lp-2).
 
 ## Status
 
-**Release 1.4 (1.41 GHz) is signed off.** The whole sign-off run on its layout (run lp-2) gave
-SIGNOFF PASS on `signoff/bse_low_power.toml` (29 checks, run signoff-17), with the project's own
-checks passing beside it. Full-load standard-cell power is 10.618 mW, 15.6% under release 1.2's
-12.579 mW, and its abstract equals release 1.2's byte for byte.
+**Release 1.4 (1.41 GHz) is signed off.** `make signoff` on a clean clone of commit `c038ef1`
+rebuilt every release and gave SIGNOFF PASS on `signoff/bse_low_power.toml` (29 checks, record 21
+of 21) beside `signoff/bse_1500.toml` in 2 hours 2 minutes (run signoff-18). One own check of 1.4
+then failed on a missing comparison folder of release 1.2. Commit `74432d8` fixed the make include,
+and `make own-checks-1.4` passed in the same clone. Full-load standard-cell power is 10.618 mW,
+15.6% under release 1.2's 12.579 mW, and the abstract equals release 1.2's byte for byte.
 
-**Release 1.3 (1.5 GHz) is signed off.** `make signoff` on a clean clone of commit `b75fe3f`
-gave SIGNOFF PASS on `signoff/bse_1500.toml` (29 checks, record 21 of 21) with the own checks
-passing (run signoff-16).
+**Release 1.3 (1.5 GHz) is signed off.** `make signoff` gave SIGNOFF PASS on
+`signoff/bse_1500.toml` with the own checks passing, on a clean clone of commit `b75fe3f` (run
+signoff-16) and again beside release 1.4 in signoff-18.
 
 `signoff/pending` is empty. `doc/release.rst` gives the release history, release 1.2's figures and
 what stays open in each release, `runs/runs.rst` and `runs/signoff.rst` the runs, and
