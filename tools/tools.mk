@@ -23,6 +23,10 @@ GRADE_SYNTH_RULES = -needed_arms
 LOW_POWER_SYNTH_RULES = -needed_arms
 LOW_POWER_GATING_OPTIONS = -max_bits 32
 
+# release 1.5: release 1.4's synthesis at the grade's clock
+GRADE_POWER_SYNTH_RULES = $(GRADE_SYNTH_RULES)
+GRADE_POWER_GATING_OPTIONS = $(LOW_POWER_GATING_OPTIONS)
+
 # four-state simulation: a file list, then --top and --seed
 SIM = $(SIM_EXE) sim
 
