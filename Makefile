@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/eco2.mk
 -include flow/grade.mk
 -include flow/low_power.mk
+-include flow/grade_low_power.mk
 -include scripts/metrics.mk
 -include tests/checks.mk
 
@@ -80,11 +81,12 @@ bench:
 
 # what CI runs on every landing
 # the bench needs no layout, so it runs beside the flow, and its mutants take most cores once the flow has ended;
-# releases 1.0 to 1.2 and the two current parts, which share only the patched sources, are built side by side; the
-# equivalence of the routed netlist stands for that of the synthesized one
+# releases 1.0 to 1.2 and the two current parts, 1.4 and 1.5, which share only the patched sources, are built side
+# by side; the equivalence of the routed netlist stands for that of the synthesized one. Release 1.3 is left to make
+# signoff.
 CI_FLOW = synth place early place-check layout route-check route-check-fails eco1 route-check-eco1 eco2 route-check-eco2 \
   layout-checks equiv-layout crossings
-CI_FLOW_CURRENT = grade-1500-layout early-1500 route-check-1500 equiv-1500 low-power-layout early-1.4 route-check-1.4 \
+CI_FLOW_CURRENT = grade-power-layout early-1.5 route-check-1.5 equiv-1.5 low-power-layout early-1.4 route-check-1.4 \
   equiv-1.4
 
 ci: model-test
@@ -98,7 +100,8 @@ ci-flow-current:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_CURRENT)
 
 # the whole sign-off run: release 1.0 is rebuilt, then the ECOs of releases 1.1 and 1.2, the 1.5 GHz grade of release
-# 1.3 and release 1.4, and both the sign-off command and the own checks judge the two current parts, 1.4 and 1.3
+# 1.3 and releases 1.4 and 1.5, and both the sign-off command and the own checks judge the two current parts, 1.4 and
+# 1.5; release 1.3's configuration has its own target, signoff-1500
 ECO_CONFIG = signoff/bse_eco2.toml
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails \
@@ -124,19 +127,20 @@ SIGNOFF_CORES ?= 8
 
 SIGNOFF_SIDE_BY_SIDE ?= 1
 
-.PHONY: signoff-runs signoff-run-1.4 signoff-run-1500
+.PHONY: signoff-runs signoff-run-1.4 signoff-run-1.5
 
-signoff: layout eco1 eco2 grade-1500-layout views-1500 $(GRADE_DESIGN) low-power-layout views-1.4 $(LOW_POWER_DESIGN)
+signoff: layout eco1 eco2 grade-1500-layout views-1500 $(GRADE_DESIGN) low-power-layout views-1.4 $(LOW_POWER_DESIGN) \
+  grade-power-layout views-1.5 $(GRADE_POWER_DESIGN)
 	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) signoff-runs
-	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) own-checks-1.4 own-checks-1500
+	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) own-checks-1.4 own-checks-1.5
 
-signoff-runs: signoff-run-1.4 signoff-run-1500
+signoff-runs: signoff-run-1.4 signoff-run-1.5
 
 signoff-run-1.4:
 	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.4
 
-signoff-run-1500:
-	signoff run signoff/bse_1500.toml -j $(SIGNOFF_CORES) --out build/signoff_1500
+signoff-run-1.5:
+	signoff run signoff/bse_1500_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.5
 
 own-checks-1.1:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO1_CHECKS)
@@ -167,10 +171,17 @@ signoff-1.1: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
 signoff-1.2: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
 
-# the release bars of the 1.41 GHz hand-off, release 1.4, on the same build: nothing may be open
+# the release bars of the 1.41 GHz hand-off, release 1.4, and of the 1.5 GHz hand-off, release 1.5, on the same
+# build: nothing may be open
+.PHONY: release-1.5
+
 release: low-power-layout views-1.4 $(LOW_POWER_DESIGN)
 	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release
 	$(MAKE) --no-print-directory own-checks-1.4
+
+release-1.5: grade-power-layout views-1.5 $(GRADE_POWER_DESIGN)
+	signoff run signoff/bse_1500_low_power.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release_1.5
+	$(MAKE) --no-print-directory own-checks-1.5
 
 # generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
 TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)
