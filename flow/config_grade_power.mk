@@ -5,6 +5,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export PORT_REGISTER_INSET = 1.5
 export PRE_GLOBAL_PLACE_TCL = $(BSE_ROOT)/flow/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(BSE_ROOT)/flow/port_release.tcl
+export PORT_REGISTER_HOLD = 1
 
 export MEMORY_CLOCK_LEAD = 10
 export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

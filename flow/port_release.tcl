@@ -13,5 +13,20 @@ foreach inst $::bse_port_cells {
 }
 puts "port registers: $held clock gates held at their pins"
 
+# With PORT_REGISTER_HOLD set, the registers stay held as well. With the small tree cells at 667 ps, leaf buffers and
+# the hold buffers of the port inputs filled the north-west corner after the tree, and legalising pushed
+# u_ingest.gate_en_q 23.6 um from est_tvalid.
+if { [info exists ::env(PORT_REGISTER_HOLD)] } {
+  set held 0
+  foreach inst $::bse_port_cells {
+    set master [$inst getMaster]
+    if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "port registers: $held registers held at their pins"
+}
+
 # chains stitched by location
 source $::env(BSE_ROOT)/scripts/scan_stitch.tcl
