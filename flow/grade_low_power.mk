@@ -112,4 +112,4 @@ power-breakdown-1.3:
 .PHONY: power-table-1.5
 power-table-1.5:
 	rm -f build/power_1.5/power.txt build/power_1.5/power.rst
-	$(MAKE) --no-print-directory power-table $(GRADE_POWER_CHECKS) POWER_TABLE=doc/power_table_1.5.rst POWER_RUN="$(LAYOUT_RUN)"
+	$(MAKE) --no-print-directory power power-table $(GRADE_POWER_CHECKS) POWER_TABLE=doc/power_table_1.5.rst POWER_RUN="$(LAYOUT_RUN)"
