@@ -293,7 +293,7 @@ reference. ``tests/reset_x/flag_probes.py`` writes the probes, and for the netli
 flag by name at the output of the flip-flop that keeps the RTL name, and each gate enable at the
 enable pin of the gate cell inside the ``bse_clock_gate`` instance. It adds the enable of every
 clock gate that synthesis inferred (2,155, all in clk_core), so the netlist run probes 2,380
-clk_core and 18 pclk signals. Release 1.4's synthesis infers 589 gates, and its netlist run probes
+clk_core and 18 pclk signals. Releases 1.4 and 1.5 infer 589 gates, and their netlist runs probe
 814 clk_core signals. ``ingest_busy`` and ``res_pending`` are combinational and have no
 counterpart in the netlist, where the flip-flops that drive them are checked. A listed flag that
 the netlist lacks, a line of the list that cannot be read, or a path that the RTL lacks stops the

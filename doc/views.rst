@@ -39,6 +39,13 @@ as the grade's does. The abstract of run lp-2 is byte-identical to release 1.2's
 models differ from release 1.2's, since cells and tree are new, and they replace release 1.2's on
 the chip.
 
+Release 1.5, the 1.5 GHz grade rebuilt for power, is written the same way. ``make views-1.5``
+writes its views from ``build/grade_power/final/bse.odb`` into ``build/views_1.5/``, with the
+grade's constraints. ``views/1.5/`` holds its abstract and SS and FF models, listed as rebuilt
+views in ``signoff/bse_1500_low_power.toml``, and its views check holds the abstract to
+``views/1.2/bse.lef``. The abstract of run gp-2 is byte-identical to release 1.2's. Its timing
+models replace release 1.3's on the chip.
+
 Views
 -----
 

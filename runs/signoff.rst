@@ -681,3 +681,70 @@ first. ``make own-checks-1.4`` then ran again in the same clone at that commit, 
 
 The sign-off runs were not repeated after that commit, which changes only the own checks' make
 include.
+
+signoff-19: release 1.5, ``--record`` on run gp-1, stopped
+------------------------------------------------------------
+
+``signoff run signoff/bse_1500_low_power.toml -j 8 --record`` started on the gp-1 layout, beside
+its own checks. The port check of those own checks failed (``u_ingest.gate_en_q`` 23.6 um from
+``est_tvalid``, runs record gp-1 to gp-2), and gp-2 was built into the same folder while the
+sign-off ran. The run was stopped after its gatesim item, since the layout under it had changed.
+Every item up to then had passed, slack, clocks, equivalence and gatesim among them, and it wrote
+no figures.
+
+signoff-20: release 1.5, ``--record`` on run gp-2
+-------------------------------------------------
+
+``signoff run signoff/bse_1500_low_power.toml -j 8 --record`` on the gp-2 layout in the working
+build, on the files of commit 1218f8d, beside the own checks, took 73 minutes::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 2148 s
+    PASS  bench        15 of 15 items passed, 2664 s
+    PASS  clocks       16 of 16 items passed, 2876 s
+    PASS  drc          3 of 3 items passed, 4186 s
+    PASS  mutants      2 of 2 items passed, 4291 s
+    PASS  ir           2 of 2 items passed, 4372 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bse_1500_low_power: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=====================================  ===================================  ===================================
+item                                   release 1.3 (signoff-15)             release 1.5 (signoff-20)
+=====================================  ===================================  ===================================
+setup, func, SS                        +30.1 ps                             +21.2 ps
+hold, func and shift, FF               +6.6 ps, a power SRAM's write data   +8.6 ps, ``wd_in[21]`` of power
+                                                                            SRAM 0
+setup, shift, SS                       +374.5 ps                            +371.2 ps
+clk_core at the registers, SS          272.1 ps mean, 28.2 ps skew          276.6 ps mean, 47.1 ps skew
+port register skew, clk_core, SS       14.6 of 33.4 ps                      14.3 of 33.4 ps
+static IR drop, power                  VDD 2.44%, VSS 2.44%, 135.7 mW       VDD 1.96%, VSS 2.19%, 123.8 mW
+coverage                               99.8% of lines, 99.3% of branches    equal
+mutants                                28 of 30, 19 of 20                   equal, survivors 14, 27 and 90
+DRC, router violations                 0 of 258 rules, 0                    0 of 258 rules, 0
+subband interval at U = 16             4,372 cycles                         equal
+timed endpoints                        71,125                               67,995
+=====================================  ===================================  ===================================
+
+The own checks on the gp-2 layout, run in the working checkout beside signoff-20 (``make
+own-checks-1.5``, 56 minutes), all passed, and each negative case failed as it must::
+
+    corner SS clock clk_core sinks 14283 insertion_max 331.2 insertion_mean 300.3 insertion_min 280.0 skew 51.3 gate_levels 2 pass
+    slvt_share 0.2422 (20966 of 86557 standard cells, taps, fill and memories aside) limit 0.35 pass
+    gated_flop_share 0.9912 (15821 of 15961 flops behind a clock gate) minimum 0.90 pass
+    start_utilization 0.6221 ((synthesized cells 11057 + memories 14045 um2) / frozen core 245.81 x 164.16 um) range 0.60 to 0.66 pass
+    power_ratio_idle 0.1042 limit 0.15 pass
+    power_ratio_quarter 0.3271 limit 0.40 pass
+    power breakdown: PASS
+    SCAN PASS: 8 chains, 2298 shifts at 10 ns
+    SCAN watch u_writer.port_rst_q$_DFF_P_ MISS: position 986 of chain 6, 659 of 1313 bits wrong    (negative case)
+    RESET-X PASS apb_first at 3375000 ps, 4336 clk_core and 307 pclk cycles checked with 814 and 18 flags
+    lef against reference: 320 pins and the outline of views/1.2/bse.lef: 0 missing, 0 added, 0 changed: pass
+    VIEWS CHECK PASS
+    stream: 214 ports, 0 over 20 um, farthest 9.7 um (res_tready), worst slack 26.4 ps (res_tready) PASS
+
+Full-load standard-cell power is 11.036 mW at 667 ps against the 12.39 mW aim, with 3.610 mW at
+quarter load and 1.150 mW idle, each below release 1.3's. The four-state reset run passed in all
+three orders on the patched RTL and on the routed netlist. The flow's report read hold at +11.2 ps
+where the sign-off read +8.6 ps, a gap within the 8 ps hold margin of the repair.
