@@ -5,9 +5,87 @@ Every release of ``bse`` keeps the outline frozen at the core and die of run res
 5ff3043) and the same pins. The RTL was frozen at commit 33190d7 and changed twice since, both for
 failing orders of the four-state reset run (commits bd1eb0f and 8245cb2). Release 1.1 changes RTL
 and testbench only through the patches in ``eco/``, which make applies to copies under
-``build/eco1/src``, and releases 1.2, 1.3 and 1.4 keep that patched RTL. Release 1.4 is the
-1.41 GHz part that the chip receives, release 1.3 its 1.5 GHz grade, and release 1.2, the earlier
-1.41 GHz part, stays buildable with its own targets (``make eco2``, ``make signoff-1.2``).
+``build/eco1/src``, and releases 1.2 to 1.5 keep that patched RTL. Release 1.4 is the 1.41 GHz
+part that the chip receives and release 1.5 its 1.5 GHz grade. Release 1.3, the earlier 1.5 GHz
+grade, stays buildable with its own targets (``make grade-1500``, ``make signoff-1500``), and so
+does release 1.2, the earlier 1.41 GHz part (``make eco2``, ``make signoff-1.2``).
+
+Release 1.5
+-----------
+
+Release 1.5 of ``bse`` is the 1.5 GHz grade rebuilt from synthesis for power: release 1.2's
+patched RTL and testbench with the grade's constraints (``constraints/bse_1500_func.sdc`` and
+``bse_1500_shift.sdc``), taken through every stage of the flow at 667 ps (``make grade-power``,
+runs gp-1 to gp-2). It replaces release 1.3 as the 1.5 GHz part and is a drop-in for the same
+footprint. Its abstract ``views/1.5/bse.lef`` equals ``views/1.2/bse.lef`` byte for byte. Its
+configuration is ``signoff/bse_1500_low_power.toml``, which includes the locked
+``signoff/bse_1500.limits.toml`` unchanged.
+
+It takes release 1.3's steps with release 1.4's two changes. Synthesis puts up to 32 bits of one
+enable behind each inferred clock gate, so 589 gates stand where release 1.3 has 2,154, and the
+tree builder takes BUFx6f for the cell below each gate and BUFx4 to BUFx12f for the rest of the
+tree, under a 40 ps skew bound. The stream port registers are also held at their pins after
+global placement, as their clock gates are. Full-load standard-cell power at TT fell from
+13.771 mW in release 1.3 to 11.036 mW, 19.9% less, against an aim of at most 12.39 mW, with
+quarter load and idle lower as well. The repair margins are release 1.3's.
+
+Sign-off
+~~~~~~~~
+
+==============================================  ==================================================
+run                                             result
+==============================================  ==================================================
+signoff-21, ``make signoff``, clean clone of    SIGNOFF PASS, 29 checks passed, record 21 of 21,
+                                                beside ``signoff/bse_low_power.toml`` (SIGNOFF
+                                                PASS); every own check passed on both layouts
+commit 5336ebb, beside release 1.4
+signoff-20, ``--record`` on run gp-2            SIGNOFF PASS, 29 checks passed, the lock included,
+                                                and the 19 figures written to ``runs/signoff.csv``;
+                                                the own checks passed on the same layout
+==============================================  ==================================================
+
+=======================================  ==============================================
+figure                                   value
+=======================================  ==============================================
+standard-cell power at TT, full load     11.036 mW (release 1.3: 13.771 mW)
+quarter load, idle                       3.610 mW (32.7%), 1.150 mW (10.4%)
+setup, func, SS                          +21.2 ps
+hold, func and shift, FF                 +8.6 ps, on a power SRAM's write data
+setup, shift, SS                         +371.2 ps
+clk_core insertion at SS, flow report    331.2 ps max, 300.3 ps mean, 51.3 ps skew
+port register skew at SS                 14.3 ps against 33.4 ps
+static IR drop                           VDD 1.96%, VSS 2.19% at 123.8 mW
+SLVT share, gated flops                  24.2%, 99.1% (15,821 of 15,961)
+flops on scan chains                     15,961 of 15,961, +371.2 psS
+stream port to register, farthest        9.7 um (``res_tready``), 20 um allowed
+=======================================  ==============================================
+
+The timing, drop and clock figures come from signoff-20 and the flow's report of run gp-2, and
+the rest from ``make own-checks-1.5`` beside signoff-20.
+
+Views
+~~~~~
+
+``make views-1.5`` writes every view of release 1.5 to ``build/views_1.5/``. Its abstract and SS
+and FF timing models are committed under ``views/1.5/`` and listed as rebuilt views of
+``signoff/bse_1500_low_power.toml``. Its timing models replace release 1.3's on the chip.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+* The broadcast registers ``u_fetch.bc_data`` drive the lanes' operand selects directly, about 22
+  loads each, and the layout buffers them: 981 repair buffers and 0.64 mW at full load in gp-1
+  against 204 and 0.13 mW in release 1.3, where synthesis put an inverter behind each register.
+  The same holds for release 1.4. No setting of the flow was found to change it.
+* The tree's root has 87 buffers against 35 in run gp-1, 0.17 mW at every workload, after the
+  port registers were held. This was not traced.
+* The memory clock hook aims at the one leaf nearest each memory, not at the registers that drive
+  the memory's inputs. The estimate memories come 9.6 ps after their channel registers at SS on
+  average.
+* As in release 1.4, the flow times the routed database on the router's own extraction, the three
+  survivors of the mutant check are release 1.2's, ``u_select.state[2:0]`` are ungated, the SRAMs
+  have typical timing views and abstract layouts only, the kit has no LVS deck or antenna rules,
+  and no capture mode is constrained.
 
 Release 1.4
 -----------
@@ -34,6 +112,9 @@ Sign-off
 ==============================================  ==================================================
 run                                             result
 ==============================================  ==================================================
+signoff-21, ``make signoff``, clean clone of    SIGNOFF PASS, 29 checks passed, record 21 of 21,
+commit 5336ebb, beside release 1.5              beside ``signoff/bse_1500_low_power.toml`` (SIGNOFF
+                                                PASS); every own check passed on both layouts
 signoff-18, ``make signoff``, clean clone of    SIGNOFF PASS, 29 checks passed, record 21 of 21,
 commit c038ef1, beside release 1.3              beside ``signoff/bse_1500.toml`` (SIGNOFF PASS);
                                                 the own checks of 1.3 passed, and 1.4's passed
