@@ -182,26 +182,23 @@ core_rst_n      8 clk_core cycles       5.7 ns
 presetn         4 pclk cycles           40 ns
 ==============  ======================  ============================
 
-At power-up the resets may come in either order, each for at least its minimum length, with pclk
-at a period of 30 ns or less. Each reset also clears the other domain's side of the handshakes,
-so the reset that comes second clears both sides. Until both domains have been reset, the
-outputs of the domain not yet reset are undefined, and ERROR may hold bits that a core not yet
-reset reported. Once both resets have ended, the reset configuration is transferred to clk_core
-and ``est_tready`` rises. The four-state reset run (``make reset-x``) applied both resets at their
-minimum lengths in three orders (together, core first and APB first), in run reset-3 on the RTL
-and the synthesized netlist, for release 1.1 on the patched RTL and the ECO's routed netlist
-(the own checks after signoff-9), and for release 1.2 on the same RTL and its routed netlist (the
-own checks after signoff-13). In every order the control outputs were known after their own
-reset, every clock gate enable and unit flag was known once both resets had ended, and
-``est_tready`` rose within the run's bound of 1.5 us.
+At power-up the resets may come in either order, each for at least its minimum length, and no
+estimate beat may be sent until both have ended. The interface's section Resets gives the reason
+and the state of the outputs until then. The four-state reset run (``make reset-x``) applied both
+resets at their minimum lengths in three orders (together, core first and APB first), in run
+reset-3 on the RTL and the synthesized netlist, for release 1.1 on the patched RTL and the ECO's
+routed netlist (the own checks after signoff-9), and for release 1.2 on the same RTL and its
+routed netlist (the own checks after signoff-13). In every order the control outputs were known
+after their own reset, every clock gate enable and unit flag was known once both resets had
+ended, and ``est_tready`` rose within the run's bound of 1.5 us.
 
 A core reset alone clears the estimate and result streams. ``est_tready`` and ``res_tvalid`` are 0
 from the third clk_core edge after ``core_rst_n`` falls (the second in release 1.0). Subbands in
 flight and results waiting in the FIFO are lost, and the rest of a frame cut by the reset arrives
 as a new frame, which is discarded and reported by one ERROR beat. The APB registers and ERROR are
-kept. The committed configuration is transferred again after the reset, and configuration writes
-return ``apb_pslverr`` from within 4 pclk cycles of the fall until it has been staged.
-``est_tready`` rises after that, at least 127 clk_core cycles after ``core_rst_n`` rises.
+kept. The committed configuration is transferred again after the reset, and ``est_tready`` rises
+once it has been staged. Configuration writes return ``apb_pslverr`` from within 4 pclk cycles of
+the fall until COMMIT_PENDING clears. The interface's section Resets bounds both.
 
 An APB reset alone returns the APB registers, the committed configuration, ERROR, IRQ_ENABLE and
 ``irq`` to their reset values, and ``apb_pready`` is 0 while it is applied. ``est_tready`` falls

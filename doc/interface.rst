@@ -3,8 +3,10 @@ Tilefish-BSE interface
 
 ``bse`` receives channel estimates on a 128-bit AXI4-Stream slave in clk_core, sends one 64-bit
 result beat per selected user on an AXI4-Stream master in clk_core, and is configured over APB3 in
-pclk. The two clocks are asynchronous. The arithmetic behind the results is given in the
-document Tilefish-BSE specification and, bit-exact, in the reference model.
+pclk. The two clocks are asynchronous. The cycle bounds of this document hold with clk_core at its
+rated period (709 ps, 667 ps in the 1.5 GHz grade) and pclk from 10 to 30 ns. The arithmetic
+behind the results is given in the document Tilefish-BSE specification and, bit-exact, in the
+reference model.
 
 Ports
 -----
@@ -12,8 +14,8 @@ Ports
 ==================  =====  =====  ==========  ===========================================================
 port                dir    width  clock       description
 ==================  =====  =====  ==========  ===========================================================
-clk_core            in     1                  core clock, 709 ps in func
-pclk                in     1                  APB clock, 10 ns
+clk_core            in     1                  core clock
+pclk                in     1                  APB clock
 core_rst_n          in     1      clk_core    core reset, active low, synchronized inside
 presetn             in     1      pclk        APB reset, active low, synchronized inside
 est_tvalid          in     1      clk_core    estimate beat valid
@@ -154,11 +156,11 @@ APB
 
 The register file is APB3 with 32-bit data in pclk. ``apb_paddr[11:2]`` selects the register.
 An access with ``apb_paddr[1:0]`` not zero is treated as an access to an unmapped offset. A
-transfer completes in its first access phase, since
-``apb_pready`` is 1 except while the synchronized APB reset is applied. A write takes effect at
-the pclk edge that ends the access phase. Read data is valid in the access phase, and reads have
-no side effects. Configuration registers read back their editable values, which may differ from
-the set that the core uses.
+transfer completes in its first access phase, since ``apb_pready`` is 1 except while the
+synchronized APB reset is applied. A write takes effect at the pclk edge that ends the access
+phase. A read returns the register's value in the setup phase. The data is valid on
+``apb_prdata`` in the access phase, and reads have no side effects. Configuration registers read
+back their editable values, which may differ from the set that the core uses.
 
 ==========  ================  ======  ========  ==============================================================
 offset      name              access  reset     fields
@@ -205,9 +207,12 @@ committed copy into staging registers in clk_core. COMMIT_PENDING clears when th
 seen low again in pclk. A CTRL write with bit 0 clear does nothing.
 
 The same transfer starts without software after the APB reset ends, and whenever clk_core reports
-that it has no staged configuration, which is the case after a core reset alone. COMMIT_PENDING is
-1 during these transfers too, so after the APB reset it reads 1 until the automatic transfer
-completes, at most 8 pclk cycles later when the core is out of reset. While ``core_rst_n`` is held low the transfer cannot complete, so
+that it has no staged configuration, which is the case after a core reset alone, and
+COMMIT_PENDING is 1 during these transfers too. COMMIT_PENDING clears at most 8 pclk cycles after
+the COMMIT write (or after the end of an APB reset alone) when the core is out of reset, and at
+most 12 pclk cycles after ``est_tready`` rises after a reset. The second bound is longer because,
+with both resets together, the first transfer can be taken just before the pclk side sees the core
+reset and is then made again. While ``core_rst_n`` is held low the transfer cannot complete, so
 configuration writes return ``apb_pslverr`` until the core has left reset and acknowledged.
 
 Each subband uses the staged set that it found when its accumulation started. At the ports this
@@ -227,50 +232,58 @@ Errors and interrupt
 Each cause of a discarded frame raises an event in clk_core, which sets a pending bit there. A
 four-phase request and acknowledge carries the pending bits to pclk, where they are ORed into the
 sticky ERROR bits. Events that arrive during a handshake stay pending and start the next one, so
-no event is lost. Two events of one cause during one handshake set the bit once. An event sets its
-ERROR bit within 16 pclk cycles of the transfer of the beat that revealed it. Writing 1 to an
-ERROR bit clears it, and writing 0 leaves it.
+no event is lost. Two events of one cause during one handshake set the bit once. An event is
+revealed by the frame's first beat for CAND_RANGE, by the first beat whose ``est_tuser`` differs
+for TUSER_CHANGE, and by the early last beat or beat 256 G for BEAT_COUNT. An event sets its ERROR
+bit within 16 pclk cycles of the transfer of the beat that revealed it. Writing 1 to an ERROR bit
+clears it, and writing 0 leaves it.
 
-``irq`` is the OR over i of ERROR[i] and IRQ_ENABLE[i], from a register in pclk, so it follows a
-change of either one pclk cycle later. The order of an ERROR bit and the matching ERROR result beat
-is free.
+``irq`` is a register in pclk loaded with the OR over i of the new ERROR[i] AND IRQ_ENABLE[i], so
+it changes at the same pclk edge as either. The order of an ERROR bit and the matching ERROR result
+beat is free.
 
 Subband counter
 ^^^^^^^^^^^^^^^
 
 The counter is in clk_core and counts each subband whose last result beat is transferred, EMPTY
 and ERROR beats included. A continuous request and acknowledge copies it as a whole into a pclk
-mirror, which reads return. A read returns a value that the counter held at some point in the last
-12 pclk cycles, and reads never go backwards between resets.
+mirror, which reads return. Once the mirror has been updated after the last reset, a read returns
+a value that the counter held at some point in the last 12 pclk cycles, and reads never go
+backwards. After a core reset, reads return the mirror's old value until its first update, at most
+140 clk_core cycles plus 3 pclk cycles after ``core_rst_n`` rises, and that update is the only
+step back.
 
 Resets
 ------
 
-==================  =====================================  =====================================
-item                core_rst_n alone                       presetn alone
-==================  =====================================  =====================================
-minimum length      8 clk_core cycles                      4 pclk cycles
-est_tready          0 from the third clk_core edge         0 from at most 2 pclk and 4 clk_core
-                    after the fall, until a configuration  edges after the fall, until the reset
-                    is staged after the rise, at least     configuration is staged after the
-                    127 clk_core cycles later              rise
-res_tvalid          0 from the third clk_core edge         unaffected
-                    after the fall until after the rise
-subbands in flight  lost, results in the FIFO included     continue with their snapshots
-staged set          lost, the committed set is             dropped, the reset values are
-                    transferred again after the rise       transferred after the rise
-handshakes          the pclk side ends the one in flight   the clk_core side ends the one in
-                    within 4 pclk cycles of the fall;      flight within 3 clk_core cycles of
-                    COMMIT_PENDING reads 1 from then       the reset being applied in pclk
-                    until the set is staged again
-pending errors      lost                                   lost
-ERROR               kept                                   0
-SUBBAND_COUNT       counter 0, read 0 after the next       mirror 0, reads the counter after the
-                    mirror update                          next mirror update
-APB registers       kept                                   reset values, committed copy included
-apb_pready          1                                      0 while the reset is applied
-irq                 follows ERROR                          0
-==================  =====================================  =====================================
+==================  ==========================================  ==========================================
+item                core_rst_n alone                            presetn alone
+==================  ==========================================  ==========================================
+minimum length      8 clk_core cycles                           4 pclk cycles
+est_tready          0 from the third clk_core edge after the    0 from at most 2 pclk and 4 clk_core edges
+                    fall, until a configuration is staged       after the fall, until the reset
+                    after the rise, at least 127 clk_core       configuration is staged after the rise,
+                    cycles later and at most 140 clk_core       at most 4 pclk cycles after the rise when
+                    cycles plus 3 pclk cycles after the rise    no subband is in flight
+res_tvalid          0 from the third clk_core edge after the    unaffected
+                    fall until after the rise
+subbands in flight  lost, results in the FIFO included          continue with their snapshots
+staged set          lost, the committed set is transferred      dropped, the reset values are transferred
+                    again after the rise                        after the rise
+handshakes          the pclk side ends the one in flight        the clk_core side ends the one in flight
+                    within 4 pclk cycles of the fall.           within 3 clk_core cycles of the reset
+                    COMMIT_PENDING reads 1 from then until      being applied in pclk
+                    the transfer after the rise clears it
+                    (section Configuration commit)
+pending errors      lost                                        lost
+ERROR               kept                                        0
+SUBBAND_COUNT       counter 0, reads return the mirror's old    mirror 0 until its next update
+                    value until its first update (section
+                    Subband counter)
+APB registers       kept                                        reset values, committed copy included
+apb_pready          1                                           0 while the reset is applied
+irq                 follows ERROR                               0
+==================  ==========================================  ==========================================
 
 In release 1.0 ``est_tready`` and ``res_tvalid`` fell from the second clk_core edge after the fall
 of ``core_rst_n``, and the clk_core domain left reset one edge earlier. Release 1.1 applies the core
@@ -279,12 +292,15 @@ of that stage at their pins.
 
 With both resets together, every register returns to its reset value. After both end, the reset
 configuration is transferred and ``est_tready`` rises. At power-up the resets may come in either
-order, each for at least its minimum length, with pclk at most 30 ns: each reset also ends the
-other domain's side of the handshakes, so a domain that starts unknown is cleared by whichever
-reset comes second. Until both domains have been reset, the outputs of the one not yet reset are
-undefined, and ERROR may hold bits from events that a core not yet reset reported. An APB access
-in the first pclk cycle after the APB reset ends, and an estimate beat in the first cycle in
-which ``est_tready`` is 1 after a core reset, are served normally.
+order, each for at least its minimum length, but no estimate beat may be sent until both resets
+have ended, because ``est_tready`` can rise under an undefined configuration before then. Each
+reset also ends the other domain's side of the handshakes, so a domain that starts unknown is
+cleared by whichever reset comes second. Until both domains have been reset, the outputs of the
+one not yet reset are undefined. ERROR may hold bits from events that a core not yet reset
+reported, and SUBBAND_COUNT a count from it until the mirror's first update after the core reset
+(section Subband counter). An APB access in the first pclk cycle after the APB reset ends, and an
+estimate beat in the first cycle in which ``est_tready`` is 1 after a core reset, are served
+normally.
 
 Concurrent requests
 -------------------
@@ -302,7 +318,7 @@ Concurrent requests
    * - ERROR write of 1 in the pclk cycle in which a new event for the same bit arrives
      - that bit stays set, other bits written as usual
    * - IRQ_ENABLE write while an ERROR bit is set
-     - ``irq`` follows the new enables one cycle later
+     - ``irq`` follows the new enables from the edge that ends the write
    * - SUBBAND_COUNT read while the counter changes
      - the old or a newer whole value, never a mix of bits
    * - STATUS read while CORE_BUSY or CONFIG_STAGED changes
@@ -326,7 +342,7 @@ Concurrent requests
    * - core reset while a result beat waits
      - the beat is lost and ``res_tvalid`` falls
    * - core reset during the configuration handshake
-     - the transfer completes after the reset ends, then ``est_tready`` rises
+     - the committed set is staged again after the reset ends, then ``est_tready`` rises
    * - APB reset during the configuration handshake
      - clk_core loads the old committed set intact or not at all, and the reset values follow once the acknowledge has been seen low
    * - core reset during the error handshake

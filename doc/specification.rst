@@ -231,10 +231,11 @@ after every eighth sample. A lane without a pair in the last pass holds its oper
 Throughput
 ^^^^^^^^^^
 
-The sustained interval between subbands is the accumulation time, 256 ceil(U(U + 1) / 2L)
-cycles. Ingest and selection overlap it through the estimate and correlation ping-pong. The
-limit is 34816 / LANES + 400 cycles at U = 16, which leaves the room in the table for pipeline
-fill, dump and bank turnaround.
+The sustained interval between subbands is set by the accumulation time, 256 ceil(U(U + 1) / 2L)
+cycles. Ingest and selection overlap it through the estimate and correlation ping-pong. At every U
+the interval is at most the accumulation time plus 400 cycles. At U = 16 the limit is
+34816 / LANES + 400 cycles, which leaves the room in the table for pipeline fill, dump and bank
+turnaround.
 
 ======  ======  ===============  ==================  =======================  ====================
 LANES   passes  cycles           34816 / LANES       excess over 34816 / L    room within 400
@@ -383,9 +384,10 @@ until after it rises. The pclk side sees the reset through ``core_hold`` (below)
 handshake in flight: the configuration request and its delivered flag return to 0, COMMIT_PENDING
 is set (outside an access's setup phase, as for the automatic transfer), and error and counter
 requests are not taken while ``core_hold`` is seen. The pclk side then transfers the committed set
-again, and ``est_tready`` rises only after that. A frame cut by the reset continues on the stream
-as a new frame, which the framing rules discard. The ERROR bits in pclk are kept, and
-SUBBAND_COUNT reads 0 after the next mirror update.
+again, and ``est_tready`` rises only once it has been staged. A frame cut by the reset continues on the stream
+as a new frame, which the framing rules discard. The ERROR bits in pclk are kept, and the
+counter mirror keeps its old value until its first update after the reset, which the interface
+document bounds in its section Subband counter.
 
 A pclk reset alone returns the APB registers, the committed copy, ERROR, IRQ_ENABLE, the counter
 mirror and ``irq`` to their reset values, and ``apb_pready`` is 0 while it is applied. clk_core
@@ -400,11 +402,11 @@ With both resets applied together, both domains return to reset. After both end,
 configuration is transferred and ``est_tready`` rises. The handshakes tolerate either side being
 reset in any cycle. The interface document gives the outcome for each case.
 
-Each reset thus also clears the other domain's side of the handshakes. At power-up the two
-resets may therefore come in either order: every register of a domain that has not been reset
-holds an unknown value, which reaches the other domain through the synchronizers, and the reset
-that comes second clears both sides again. Until both domains have been reset, the outputs of the
-domain not yet reset are undefined, and ERROR may hold bits that a core not yet reset reported.
+Each reset thus also clears the other domain's side of the handshakes, so at power-up the two
+resets may come in either order. Every register of a domain that has not been reset holds an
+unknown value, which reaches the other domain through the synchronizers, and the reset that comes
+second clears both sides again. The interface document gives the state of the outputs until then
+and the rule for the first estimate beats in its section Resets.
 
 ``core_hold`` is a clk_core register, 1 during the core reset and during the wait below, and 0
 otherwise. It is high for at least 8 + 127 clk_core cycles (96 ns), so pclk sees it for at least
