@@ -17,13 +17,13 @@ SYNTH_SUMMARY = grep -h -E 'FLOW-040|SEQ-011' $(SYNTH_DIR)/synth.log
 # registers stayed unknown in the gate-level reset run that starts the APB reset first
 GRADE_SYNTH_RULES = -needed_arms
 
-# release 1.4: the grade's design rule, and up to 32 register bits behind one clock gate. Left to the gate's drive,
+# releases 1.4 and 1.6: the grade's design rule, and up to 32 register bits behind one clock gate. Left to the gate's drive,
 # synthesis splits each enable into sets of at most 7 bits. With 589 gates in place of 2,154 the clock tree fell from
 # 3.3 to 1.9 mW at full load.
 LOW_POWER_SYNTH_RULES = -needed_arms
 LOW_POWER_GATING_OPTIONS = -max_bits 32
 
-# release 1.5: release 1.4's synthesis at the grade's clock
+# releases 1.5 and 1.7: release 1.4's synthesis at the grade's clock
 GRADE_POWER_SYNTH_RULES = $(GRADE_SYNTH_RULES)
 GRADE_POWER_GATING_OPTIONS = $(LOW_POWER_GATING_OPTIONS)
 
