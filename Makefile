@@ -16,7 +16,8 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_FILES = constraints/bse_func.sdc constraints/bse_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: signoff-1.0 release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci ci-flow ci-flow-current signoff
+.PHONY: signoff-1.0 release synth early early-synth equiv equiv-layout crossings route-check route-check-fails layout-checks model-test bench ci signoff
+.PHONY: error-timing-fails ci-flow-1.6 ci-flow-1.7
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -73,35 +74,50 @@ layout-checks: $(FLOW_FINAL)/bse.gds
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# testbench on the RTL
+# testbench on the RTL of the two current parts, releases 1.6 and 1.7, which share it; the bench runs at 709 ps
 BENCH_CORES ?= 12
+BENCH_CONFIG = signoff/bse_low_power.toml
 
-bench:
-	signoff run $(CONFIG) -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+bench: $(LOW_POWER_DESIGN)
+	signoff run $(BENCH_CONFIG) -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# the error timing test must fail on the RTL without the error event patch, in each of its cases
+ERROR_TIMING_DIR = build/error_timing_fails
+
+error-timing-fails: $(PATCHED_DESIGN) $(SURVIVOR_MODELS)
+	rm -rf $(ERROR_TIMING_DIR)
+	mkdir -p $(ERROR_TIMING_DIR)
+	cp -r rtl tb $(ERROR_TIMING_DIR)/
+	set -e; for patch in $(filter-out eco/error_events.patch,$(PATCHED_PATCHES)); do \
+	  patch -s -p1 -d $(ERROR_TIMING_DIR) < $$patch; done
+	printf '%s\n' $(addprefix $(ERROR_TIMING_DIR)/,$(RTL_FILES)) $(SURVIVOR_MODELS) $(ERROR_TIMING_DIR)/tb/bse_tb.sv \
+	  > $(ERROR_TIMING_DIR)/design.f
+	if $(SIM) -f $(ERROR_TIMING_DIR)/design.f --top bse_tb --seed 1 +test=error_timing $(SURVIVOR_PERIOD) \
+	  > $(ERROR_TIMING_DIR)/run.log 2>&1 && [ "$$(tail -n 1 $(ERROR_TIMING_DIR)/run.log)" = "BENCH PASS" ]; then \
+	  echo "error timing test passed the RTL without the patch"; exit 1; fi
+	grep 'BENCH FAIL' $(ERROR_TIMING_DIR)/run.log
 
 # what CI runs on every landing
-# the bench needs no layout, so it runs beside the flow, and its mutants take most cores once the flow has ended;
-# releases 1.0 to 1.2 and the two current parts, 1.4 and 1.5, which share only the patched sources, are built side
-# by side; the equivalence of the routed netlist stands for that of the synthesized one. Release 1.3 is left to make
-# signoff.
-CI_FLOW = synth place early place-check layout route-check route-check-fails eco1 route-check-eco1 eco2 route-check-eco2 \
-  layout-checks equiv-layout crossings
-CI_FLOW_CURRENT = grade-power-layout early-1.5 route-check-1.5 equiv-1.5 low-power-layout early-1.4 route-check-1.4 \
-  equiv-1.4
+# the bench needs no layout, so it runs beside the flow of the two current parts, and its mutants take most cores
+# once the flow has ended; the equivalence of the routed netlist stands for that of the synthesized one; releases 1.0
+# to 1.3 are left to make signoff or to their own targets
+CI_FLOW_1.6 = low-power-layout early-1.6 place-check-1.6 route-check-1.6 layout-checks-1.6 crossings-1.6 equiv-1.6
+CI_FLOW_1.7 = grade-power-layout early-1.7 place-check-1.7 route-check-1.7 layout-checks-1.7 crossings-1.7 equiv-1.7
 
 ci: model-test
-	$(MAKE) --no-print-directory $(ECO1_DESIGN)
-	$(MAKE) --no-print-directory -j 3 ci-flow ci-flow-current bench
+	$(MAKE) --no-print-directory $(LOW_POWER_DESIGN) $(GRADE_POWER_DESIGN)
+	$(MAKE) --no-print-directory error-timing-fails
+	$(MAKE) --no-print-directory -j 3 ci-flow-1.6 ci-flow-1.7 bench
 
-ci-flow:
-	$(MAKE) --no-print-directory -j 1 $(CI_FLOW)
+ci-flow-1.6:
+	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_1.6)
 
-ci-flow-current:
-	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_CURRENT)
+ci-flow-1.7:
+	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_1.7)
 
-# the whole sign-off run: release 1.0 is rebuilt, then the ECOs of releases 1.1 and 1.2, the 1.5 GHz grade of release
-# 1.3 and releases 1.4 and 1.5, and both the sign-off command and the own checks judge the two current parts, 1.4 and
-# 1.5; release 1.3's configuration has its own target, signoff-1500
+# the whole sign-off run: releases 1.6 and 1.7 are rebuilt, with release 1.0, whose layout is the negative case of the
+# port check, and both the sign-off command and the own checks judge the two parts; releases 1.1 to 1.3 keep their own
+# targets
 ECO_CONFIG = signoff/bse_eco2.toml
 OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails scan-shift scan-shift-fails \
   reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails port-check port-check-fails \
@@ -127,20 +143,19 @@ SIGNOFF_CORES ?= 8
 
 SIGNOFF_SIDE_BY_SIDE ?= 1
 
-.PHONY: signoff-runs signoff-run-1.4 signoff-run-1.5
+.PHONY: signoff-runs signoff-run-1.6 signoff-run-1.7
 
-signoff: layout eco1 eco2 grade-1500-layout views-1500 $(GRADE_DESIGN) low-power-layout views-1.4 $(LOW_POWER_DESIGN) \
-  grade-power-layout views-1.5 $(GRADE_POWER_DESIGN)
+signoff: layout low-power-layout views-1.6 $(LOW_POWER_DESIGN) grade-power-layout views-1.7 $(GRADE_POWER_DESIGN)
 	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) signoff-runs
-	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) own-checks-1.4 own-checks-1.5
+	$(MAKE) --no-print-directory -j $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),2,1) own-checks-1.6 own-checks-1.7
 
-signoff-runs: signoff-run-1.4 signoff-run-1.5
+signoff-runs: signoff-run-1.6 signoff-run-1.7
 
-signoff-run-1.4:
-	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.4
+signoff-run-1.6:
+	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.6
 
-signoff-run-1.5:
-	signoff run signoff/bse_1500_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.5
+signoff-run-1.7:
+	signoff run signoff/bse_1500_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.7
 
 own-checks-1.1:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO1_CHECKS)
@@ -171,17 +186,17 @@ signoff-1.1: layout eco1 views-1.1 $(ECO1_SYNTH_DIR)/bse.v
 signoff-1.2: layout eco1 eco2 views-1.2 $(ECO1_SYNTH_DIR)/bse.v $(ECO1_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
 
-# the release bars of the 1.41 GHz hand-off, release 1.4, and of the 1.5 GHz hand-off, release 1.5, on the same
+# the release bars of the 1.41 GHz hand-off, release 1.6, and of the 1.5 GHz hand-off, release 1.7, on the same
 # build: nothing may be open
-.PHONY: release-1.5
+.PHONY: release-1.7
 
-release: low-power-layout views-1.4 $(LOW_POWER_DESIGN)
+release: low-power-layout views-1.6 $(LOW_POWER_DESIGN)
 	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release
-	$(MAKE) --no-print-directory own-checks-1.4
+	$(MAKE) --no-print-directory own-checks-1.6
 
-release-1.5: grade-power-layout views-1.5 $(GRADE_POWER_DESIGN)
-	signoff run signoff/bse_1500_low_power.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release_1.5
-	$(MAKE) --no-print-directory own-checks-1.5
+release-1.7: grade-power-layout views-1.7 $(GRADE_POWER_DESIGN)
+	signoff run signoff/bse_1500_low_power.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release_1.7
+	$(MAKE) --no-print-directory own-checks-1.7
 
 # generated tables of the integration notes; LAYOUT_RUN names the run that made the layout
 TABLE_BUILD ?= $(or $(FLOW_BUILD),build/bse)

@@ -1,10 +1,14 @@
-# release 1.4, the 1.41 GHz part rebuilt for power: the settings of release 1.3, with its stream port registers held
-# at their pins through global placement and its memory clocks chosen by arrival
+# release 1.6, the 1.41 GHz part, and release 1.4 before it: the settings of release 1.3, with its stream port
+# registers held at their pins and its memory clocks chosen by arrival
 include $(dir $(DESIGN_CONFIG))config.mk
 
 export PORT_REGISTER_INSET = 1.5
 export PRE_GLOBAL_PLACE_TCL = $(BSE_ROOT)/flow/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(BSE_ROOT)/flow/port_release.tcl
+
+# The port registers stay held after global placement too. Released to the legaliser, u_ingest.gate_en_q ended
+# 21.2 um from est_tvalid in run lp-3, whose port now meets eight registers.
+export PORT_REGISTER_HOLD = 1
 
 export MEMORY_CLOCK_LEAD = 10
 export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -39,6 +39,45 @@ proc term_center { term } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# With CLOCK_ROOT_REACH set, a clock's root buffer standing farther than that (um) from its port is moved to the core
+# edge below the port. In run gp-3 the builder put the root of clk_core 81 um south of its pin, where the port's weak
+# driver took the whole wire, and every sink came about 40 ps later than in runs whose root stood near the pin.
+if { [info exists ::env(CLOCK_ROOT_REACH)] } {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      set roots {}
+      foreach term [[$bterm getNet] getITerms] {
+        lappend roots [$term getInst]
+      }
+      if { [llength $roots] != 1 } {
+        error "clock port [$bterm getName] drives [llength $roots] cells, not one root buffer"
+      }
+      set root [lindex $roots 0]
+      set pin_box [$bterm getBBox]
+      set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+      set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+      set root_box [$root getBBox]
+      set root_x [expr { ([$root_box xMin] + [$root_box xMax]) / 2 }]
+      set root_y [expr { ([$root_box yMin] + [$root_box yMax]) / 2 }]
+      set distance [expr { (abs($pin_x - $root_x) + abs($pin_y - $root_y)) / double($dbu) }]
+      if { $distance <= $::env(CLOCK_ROOT_REACH) } {
+        puts [format "clock root %s: %.1f um from %s, kept" [$root getName] $distance [$bterm getName]]
+        continue
+      }
+      set x [expr { min(max($pin_x - [$root_box getDX] / 2, [$core xMin]), [$core xMax] - [$root_box getDX]) }]
+      set y [expr { min(max($pin_y - [$root_box getDY] / 2, [$core yMin]), [$core yMax] - [$root_box getDY]) }]
+      $root setLocation $x $y
+      puts [format "clock root %s: %.1f um from %s, moved to %.1f %.1f" [$root getName] $distance [$bterm getName] \
+        [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # memory clock pins: each gets its own BUFx8, hung one level above the leaf buffer of its nearest channel registers.
 # Hung beside the leaf buffer, the memories were the tree's latest sinks, up to 12 ps after the latest register. One
 # level up, a BUFx16f made them the earliest sinks, 15 ps ahead of any register, and spent the skew limit; the BUFx8

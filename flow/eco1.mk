@@ -6,7 +6,7 @@ ECO1_FINAL = $(ECO1_DIR)/final
 ECO1_WORK = $(ECO1_DIR)/orfs
 ECO1_RESULTS = $(ECO1_WORK)/results/asap7/bse/base
 ECO1_SOURCES = $(ECO1_DIR)/src
-ECO1_PATCHES = $(wildcard eco/*.patch)
+ECO1_PATCHES = eco/rtl.patch eco/tb.patch
 ECO1_DESIGN = $(ECO1_BUILD)/design.json
 # repair inside the ECO, a hook of its own since it carries the router's options
 ECO_REPAIR_TCL ?= tools/eco_repair.tcl

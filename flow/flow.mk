@@ -101,16 +101,18 @@ floorplan-check: $(FLOW_FLOORPLAN)/bse.def
 
 place-check: $(FLOW_PLACE)/bse.def
 	$(FLOW_PYTHON) scripts/check_layout.py --def $(FLOW_PLACE)/bse.def --floorplan $(FLOW_FLOORPLAN)/floorplan.json \
-	  --config flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+	  --config $(FLOW_CONFIG) $(foreach lef,$(FLOW_LEFS),--lef $(lef))
 
 # the check must fail on a turned memory, a port on the wrong edge and signals up to M9
 place-check-fails: $(FLOW_PLACE)/bse.def
 	sed -e '/u_fetch.g_channel.*0.*g_bank.*0.*fakeram_256x128/s/ FN ;/ N ;/' \
 	  -e '/- est_tdata\[0\] /,/FIXED/s/FIXED ( [0-9]* [0-9]* )/FIXED ( 120000 12 )/' \
 	  $(FLOW_PLACE)/bse.def > $(FLOW_PLACE)/bad.def
-	sed -e 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M9/' flow/config.mk > $(FLOW_PLACE)/bad_config.mk
+	printf '%s\n' 'export MAX_ROUTING_LAYER = M9' > $(FLOW_PLACE)/bad_config.mk
 	! $(FLOW_PYTHON) scripts/check_layout.py --def $(FLOW_PLACE)/bad.def --floorplan $(FLOW_FLOORPLAN)/floorplan.json \
-	  --config $(FLOW_PLACE)/bad_config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+	  --config $(FLOW_CONFIG) --config $(FLOW_PLACE)/bad_config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+	  > $(FLOW_PLACE)/bad_check.txt 2>&1
+	grep '^FAIL' $(FLOW_PLACE)/bad_check.txt
 
 place-congestion: $(FLOW_PLACE)/bse.def
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 PLATFORM_DIR=$(FLOW_PLATFORM) \

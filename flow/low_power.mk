@@ -1,5 +1,24 @@
-# release 1.4, power recovery of the 1.41 GHz part: release 1.2's patched RTL from synthesis through every stage of
-# the flow, in a build folder of its own, with clk_core at 709 ps and the outline, pins and grid of release 1.2
+# releases 1.6 and 1.7 carry release 1.2's RTL and testbench with every patch of eco/, copied and patched by make;
+# the bench gains the test of the error event patch
+PATCHED_BUILD = build/patched
+PATCHED_SOURCES = $(PATCHED_BUILD)/src
+PATCHED_PATCHES = $(ECO1_PATCHES) eco/error_events.patch eco/error_events_tb.patch
+PATCHED_DESIGN = $(PATCHED_BUILD)/design.json
+PATCHED_RTL_FILES = $(addprefix $(PATCHED_SOURCES)/,$(RTL_FILES))
+
+$(PATCHED_DESIGN): design.json $(PATCHED_PATCHES) $(RTL_FILES) tb/bse_tb.sv
+	rm -rf $(PATCHED_SOURCES)
+	mkdir -p $(PATCHED_SOURCES)
+	cp -r rtl tb $(PATCHED_SOURCES)/
+	set -e; for patch in $(PATCHED_PATCHES); do patch -s -p1 -d $(PATCHED_SOURCES) < $$patch; done
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	  d["bench"]["plusargs"].append("+test=error_timing"); \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(PATCHED_SOURCES) $@
+
+# release 1.6, the 1.41 GHz part: release 1.2's patched RTL with the error event patch, from synthesis through every
+# stage of the flow, in a build folder of its own, with clk_core at 709 ps and the outline, pins and grid of release 1.2
 LOW_POWER_BUILD ?= build/low_power
 LOW_POWER_CONFIG ?= flow/config_low_power.mk
 LOW_POWER_SYNTH_DIR = $(LOW_POWER_BUILD)/synth
@@ -16,10 +35,10 @@ LOW_POWER_FINAL = $(abspath $(LOW_POWER_BUILD))/final
 
 low-power-synth: $(LOW_POWER_SYNTH_DIR)/bse.v
 
-$(LOW_POWER_SYNTH_DIR)/bse.v: $(ECO1_DESIGN) $(LOW_POWER_FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(LOW_POWER_SYNTH_DIR)/bse.v: $(PATCHED_DESIGN) $(LOW_POWER_FUNC_SDC) tools/synth.tcl tools/tools.mk
 	rm -rf $(LOW_POWER_SYNTH_DIR)
 	mkdir -p $(LOW_POWER_SYNTH_DIR)
-	printf '%s\n' $(ECO1_RTL_FILES) > $(LOW_POWER_SYNTH_DIR)/files.f
+	printf '%s\n' $(PATCHED_RTL_FILES) > $(LOW_POWER_SYNTH_DIR)/files.f
 	$(SYNTH_EXE) tools/synth.tcl $(LOW_POWER_SYNTH_DIR) $(SYNTH_THREADS) $(LOW_POWER_FUNC_SDC) "$(LOW_POWER_SYNTH_RULES)" \
 	  "$(LOW_POWER_SYNTH_OPTIONS)" "$(LOW_POWER_GATING_OPTIONS)" \
 	  > $(LOW_POWER_SYNTH_DIR)/synth.log 2>&1 || (tail -n 30 $(LOW_POWER_SYNTH_DIR)/synth.log; exit 1)
@@ -31,25 +50,25 @@ low-power-%: $(LOW_POWER_SYNTH_DIR)/bse.v
 
 low-power: low-power-layout
 
-# the design description of release 1.4: release 1.2's patched sources and clock, with the flow's own settings
+# the design description of release 1.6: the patched sources and release 1.2's clock, with the flow's own settings
 LOW_POWER_DESIGN = $(LOW_POWER_BUILD)/design.json
 
-$(LOW_POWER_DESIGN): $(ECO1_DESIGN) flow/low_power.mk
+$(LOW_POWER_DESIGN): $(PATCHED_DESIGN) flow/low_power.mk
 	mkdir -p $(LOW_POWER_BUILD)
 	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["flow"]["config"] = sys.argv[2]; d["flow"]["sdc"] = [sys.argv[3]]; \
 	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $< $(LOW_POWER_CONFIG) $(LOW_POWER_FUNC_SDC) $@
 
 # hand-off views, whose abstract must keep release 1.2's outline and pins
-LOW_POWER_VIEWS = VIEW_DIR=build/views_1.4 VIEW_LAYOUT=$(LOW_POWER_FINAL) VIEW_COMMIT_DIR=views/1.4 \
-  VIEW_RTL_FILES="$(ECO1_RTL_FILES)" VIEW_HINTS=$(LOW_POWER_SYNTH_DIR)/hints VIEW_REFERENCE=views/1.2/bse.lef
+LOW_POWER_VIEWS = VIEW_DIR=build/views_1.6 VIEW_LAYOUT=$(LOW_POWER_FINAL) VIEW_COMMIT_DIR=views/1.6 \
+  VIEW_RTL_FILES="$(PATCHED_RTL_FILES)" VIEW_HINTS=$(LOW_POWER_SYNTH_DIR)/hints VIEW_REFERENCE=views/1.2/bse.lef
 
-.PHONY: views-1.4 views-commit-1.4 own-checks-1.4 signoff-1.4 route-check-1.4 equiv-1.4 early-1.4 power-1.4
+.PHONY: views-1.6 views-commit-1.6 own-checks-1.6 signoff-1.6 route-check-1.6 equiv-1.6 early-1.6 power-1.6
 
-views-1.4: $(LOW_POWER_SYNTH_DIR)/bse.v
+views-1.6: $(LOW_POWER_SYNTH_DIR)/bse.v
 	$(MAKE) --no-print-directory views $(LOW_POWER_FLOW) $(LOW_POWER_VIEWS)
 
-views-commit-1.4: $(LOW_POWER_SYNTH_DIR)/bse.v
+views-commit-1.6: $(LOW_POWER_SYNTH_DIR)/bse.v
 	$(MAKE) --no-print-directory views-commit $(LOW_POWER_FLOW) $(LOW_POWER_VIEWS)
 
 # the chains as stitched in the final database, traced from the scan ports, with every flop's position
@@ -58,50 +77,63 @@ LOW_POWER_CHAINS = $(LOW_POWER_BUILD)/final/scan_chains.txt
 $(LOW_POWER_CHAINS): $(LOW_POWER_FINAL)/bse.gds scripts/scan_chain_list.tcl
 	ODB_FILE=$(LOW_POWER_FINAL)/bse.odb CHAIN_FILE=$@ $(PNR_EXE) -exit scripts/scan_chain_list.tcl
 
-# the own checks on the layout of release 1.4, with power over one 0.5 ms slot at 709 ps and its breakdown by cause
+# the own checks on the layout of release 1.6, with power over one 0.5 ms slot at 709 ps and its breakdown by cause
 LOW_POWER_STAGE ?= final
-LOW_POWER_POWER = METRICS_LAYOUT=$(LOW_POWER_BUILD)/$(LOW_POWER_STAGE) POWER_DIR=build/power_1.4$(if $(filter-out final,$(LOW_POWER_STAGE)),_$(LOW_POWER_STAGE)) \
+LOW_POWER_POWER = METRICS_LAYOUT=$(LOW_POWER_BUILD)/$(LOW_POWER_STAGE) POWER_DIR=build/power_1.6$(if $(filter-out final,$(LOW_POWER_STAGE)),_$(LOW_POWER_STAGE)) \
   $(if $(filter-out final,$(LOW_POWER_STAGE)),POWER_WIRES=estimate) POWER_COMPARE=build/power_1.2
 LOW_POWER_CHECKS = $(LOW_POWER_FLOW) $(LOW_POWER_VIEWS) CLOCK_LAYOUT=$(LOW_POWER_FINAL) METRICS_LAYOUT=$(LOW_POWER_BUILD)/final \
   METRICS_START_DEF=$(LOW_POWER_BUILD)/floorplan/bse.def METRICS_SYNTH_NETLIST=$(LOW_POWER_SYNTH_DIR)/bse.v \
-  METRICS_DIR=build/metrics_1.4 POWER_DIR=build/power_1.4 \
-  SCAN_SHIFT_DIR=build/scan_shift_1.4 SCAN_CHAINS=$(LOW_POWER_CHAINS) SCAN_WATCH='$(ECO2_WATCH)' \
+  METRICS_DIR=build/metrics_1.6 POWER_DIR=build/power_1.6 \
+  SCAN_SHIFT_DIR=build/scan_shift_1.6 SCAN_CHAINS=$(LOW_POWER_CHAINS) SCAN_WATCH='$(ECO2_WATCH)' \
   SCAN_BREAK='u_writer.port_rst_q$$$$_DFF_P_' RESET_X_NETLIST=$(LOW_POWER_BUILD)/final/bse.v \
-  RESET_X_RTL_FILES="$(ECO1_RTL_FILES)" RESET_X_DIR=build/reset_x_1.4 PORT_LAYOUT=$(LOW_POWER_FINAL) \
+  RESET_X_RTL_FILES="$(PATCHED_RTL_FILES)" RESET_X_DIR=build/reset_x_1.6 PORT_LAYOUT=$(LOW_POWER_FINAL) \
   PORT_SDC=$(LOW_POWER_FUNC_SDC) PORT_BAD_LAYOUT=$(abspath build/bse/final)
 LOW_POWER_OWN_CHECKS = clock-check clock-check-fails metrics metrics-fails power power-fails power-breakdown \
   power-breakdown-fails scan-shift scan-shift-fails reset-x reset-x-fails reset-x-r3-fails views-check views-check-fails \
   port-check port-check-fails
 
-own-checks-1.4: $(LOW_POWER_SYNTH_DIR)/bse.v $(LOW_POWER_CHAINS)
+own-checks-1.6: $(LOW_POWER_SYNTH_DIR)/bse.v $(LOW_POWER_CHAINS)
 	$(MAKE) --no-print-directory -k $(LOW_POWER_OWN_CHECKS) $(LOW_POWER_CHECKS)
 
 # power alone, on the final layout or, with LOW_POWER_STAGE=cts or grt, on an earlier stage with estimated wires,
 # beside release 1.2's, which is measured first
-power-1.4: $(LOW_POWER_SYNTH_DIR)/bse.v
+power-1.6: $(LOW_POWER_SYNTH_DIR)/bse.v
 	$(MAKE) --no-print-directory power $(ECO2_CHECKS)
 	$(if $(filter-out final,$(LOW_POWER_STAGE)),$(MAKE) --no-print-directory $(LOW_POWER_STAGE)-netlist $(LOW_POWER_FLOW))
 	$(MAKE) --no-print-directory power power-breakdown $(LOW_POWER_POWER)
 
-# the sign-off configuration of release 1.4 on its layout
-signoff-1.4: low-power-layout views-1.4 $(LOW_POWER_DESIGN)
-	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.4
+# the sign-off configuration of release 1.6 on its layout
+signoff-1.6: low-power-layout views-1.6 $(LOW_POWER_DESIGN)
+	signoff run signoff/bse_low_power.toml -j $(SIGNOFF_CORES) --out build/signoff_1.6
 
-# negative slack and router violations of the layout, and the equivalence of its routed netlist
-route-check-1.4: low-power-layout
-	$(MAKE) --no-print-directory route-check $(LOW_POWER_FLOW)
+# negative slack and router violations of the layout, with the check's negative case, and the equivalence of its
+# routed netlist
+route-check-1.6: low-power-layout
+	$(MAKE) --no-print-directory route-check route-check-fails $(LOW_POWER_FLOW)
 
-equiv-1.4: EQUIV_DIR = $(LOW_POWER_SYNTH_DIR)/equiv_layout
-equiv-1.4: low-power-layout
+# the placed design against the floorplan and scan targets, and the layout items of the sign-off command
+.PHONY: place-check-1.6 layout-checks-1.6 crossings-1.6
+
+place-check-1.6: low-power-place
+	$(MAKE) --no-print-directory place-check place-check-fails $(LOW_POWER_FLOW)
+
+layout-checks-1.6: low-power-layout $(LOW_POWER_DESIGN)
+	signoff run signoff/bse_low_power.toml --only placement,macros,grid,routing --out build/signoff_layout_1.6
+
+crossings-1.6: low-power-layout $(LOW_POWER_DESIGN)
+	signoff run signoff/bse_low_power.toml --only crossings --out build/signoff_crossings_1.6
+
+equiv-1.6: EQUIV_DIR = $(LOW_POWER_SYNTH_DIR)/equiv_layout
+equiv-1.6: low-power-layout
 	mkdir -p $(LOW_POWER_SYNTH_DIR)/layout_netlist
 	$(call NETLIST_FROM_DB,$(LOW_POWER_FINAL)/bse.odb,$(LOW_POWER_SYNTH_DIR)/layout_netlist/bse.v)
 	$(call STRIP_SCAN_OUT,$(LOW_POWER_SYNTH_DIR)/layout_netlist/bse.v,$(LOW_POWER_SYNTH_DIR)/layout_netlist/bse_without_scan_out.v)
-	$(call EQUIV_RUN,$(ECO1_RTL_FILES),$(LOW_POWER_SYNTH_DIR)/layout_netlist/bse_without_scan_out.v,$(LOW_POWER_SYNTH_DIR)/hints,$(EQUIV_JOB),$(EQUIV_LAYOUT_REF_OPTIONS))
+	$(call EQUIV_RUN,$(PATCHED_RTL_FILES),$(LOW_POWER_SYNTH_DIR)/layout_netlist/bse_without_scan_out.v,$(LOW_POWER_SYNTH_DIR)/hints,$(EQUIV_JOB),$(EQUIV_LAYOUT_REF_OPTIONS))
 
 # constraints and taps on the placed design
-early-1.4: low-power-place $(LOW_POWER_DESIGN)
-	signoff run signoff/bse_low_power.toml --early $(abspath $(LOW_POWER_BUILD))/place/bse.def --out build/signoff_early_1.4
+early-1.6: low-power-place $(LOW_POWER_DESIGN)
+	signoff run signoff/bse_low_power.toml --early $(abspath $(LOW_POWER_BUILD))/place/bse.def --out build/signoff_early_1.6
 
-.PHONY: picture-1.4
-picture-1.4: low-power-layout
-	convert $(LOW_POWER_FINAL)/bse.png -resize 50% doc/images/bse_layout_1.4.png
+.PHONY: picture-1.6
+picture-1.6: low-power-layout
+	convert $(LOW_POWER_FINAL)/bse.png -resize 50% doc/images/bse_layout_1.6.png

@@ -1,5 +1,6 @@
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -27,9 +28,13 @@ def check(condition, message):
     return condition
 
 
-def make_variables(path):
-    values = {}
+def make_variables(path, values=None):
+    values = {} if values is None else values
     for line in open(path):
+        include = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if include:
+            make_variables(os.path.join(os.path.dirname(path), include.group(1)), values)
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
@@ -374,12 +379,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--no-scan", action="store_true")
     options = parser.parse_args()
 
-    config = make_variables(options.config)
+    config = {}
+    for path in options.config:
+        make_variables(path, config)
     plan = json.load(open(options.floorplan))
     database = odb.dbDatabase.create()
     for lef in options.lef:

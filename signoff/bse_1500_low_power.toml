@@ -1,5 +1,5 @@
 include = "signoff/bse_1500.limits.toml"
-# release 1.5: release 1.2's patched RTL and testbench, copied and patched by make, with clk_core at 667 ps
+# release 1.7: release 1.2's RTL and testbench with every patch of eco/, copied and patched by make, with clk_core at 667 ps
 design = "build/grade_power/design.json"
 
 # a new implementation from synthesis, in the outline, pins and grid of release 1.2
@@ -8,18 +8,18 @@ synth = "build/grade_power/synth/bse.v"
 def = "build/grade_power/final/bse.def"
 gds = "build/grade_power/final/bse.gds"
 
-# hand-off views of release 1.5, committed and rebuilt by make from its layout
+# hand-off views of release 1.7, committed and rebuilt by make from its layout
 [[rebuilt]]
-committed = "views/1.5/bse.lef"
-built = "build/views_1.5/bse.lef"
+committed = "views/1.7/bse.lef"
+built = "build/views_1.7/bse.lef"
 
 [[rebuilt]]
-committed = "views/1.5/bse_SS.lib"
-built = "build/views_1.5/bse_SS.lib"
+committed = "views/1.7/bse_SS.lib"
+built = "build/views_1.7/bse_SS.lib"
 
 [[rebuilt]]
-committed = "views/1.5/bse_FF.lib"
-built = "build/views_1.5/bse_FF.lib"
+committed = "views/1.7/bse_FF.lib"
+built = "build/views_1.7/bse_FF.lib"
 
 [[macro]]
 name = "fakeram_256x128"
