@@ -137,3 +137,9 @@ early-1.6: low-power-place $(LOW_POWER_DESIGN)
 .PHONY: picture-1.6
 picture-1.6: low-power-layout
 	convert $(LOW_POWER_FINAL)/bse.png -resize 50% doc/images/bse_layout_1.6.png
+
+# the power table of release 1.6 in the integration notes; LAYOUT_RUN names the run that made the layout
+.PHONY: power-table-1.6
+power-table-1.6:
+	rm -f build/power_1.6/power.txt build/power_1.6/power.rst
+	$(MAKE) --no-print-directory power power-table $(LOW_POWER_CHECKS) POWER_TABLE=doc/power_table.rst POWER_RUN="$(LAYOUT_RUN)"
