@@ -42,20 +42,20 @@ bse_1500_low_power,bench_lanes,8
 bse_1500_low_power,bench_slot_end_ns,95350
 bse_1500_low_power,bench_slot_start_ns,1019
 bse_1500_low_power,bench_subband_cycles,4372
-bse_1500_low_power,cell_area_um2,13528.4
+bse_1500_low_power,cell_area_um2,13587.6
 bse_1500_low_power,core_area_um2,40351.8
 bse_1500_low_power,die_area_um2,42141.6
 bse_1500_low_power,excepted_endpoints,3382
 bse_1500_low_power,exceptions,56
-bse_1500_low_power,hold_slack_ns,0.008628
+bse_1500_low_power,hold_slack_ns,0.011155
 bse_1500_low_power,max_delays_ns,0.667
 bse_1500_low_power,period_ns,0.667
-bse_1500_low_power,power_mw,123.835
-bse_1500_low_power,setup_slack_ns,0.021198
+bse_1500_low_power,power_mw,124.108
+bse_1500_low_power,setup_slack_ns,0.031646
 bse_1500_low_power,subband_cycle_excess,20
-bse_1500_low_power,synth_cells,72669
-bse_1500_low_power,timed_endpoints,67995
-bse_1500_low_power,wire_length_um,645662
+bse_1500_low_power,synth_cells,73546
+bse_1500_low_power,timed_endpoints,68127
+bse_1500_low_power,wire_length_um,649886
 bse_eco1,bench_cycles,141427
 bse_eco1,bench_lanes,8
 bse_eco1,bench_slot_end_ns,101290
@@ -99,17 +99,17 @@ bse_low_power,bench_lanes,8
 bse_low_power,bench_slot_end_ns,101290
 bse_low_power,bench_slot_start_ns,1018
 bse_low_power,bench_subband_cycles,4372
-bse_low_power,cell_area_um2,13494.3
+bse_low_power,cell_area_um2,13405.6
 bse_low_power,core_area_um2,40351.8
 bse_low_power,die_area_um2,42141.6
 bse_low_power,excepted_endpoints,3382
 bse_low_power,exceptions,56
-bse_low_power,hold_slack_ns,0.011681
+bse_low_power,hold_slack_ns,0.010729
 bse_low_power,max_delays_ns,0.709
 bse_low_power,period_ns,0.709
-bse_low_power,power_mw,117.298
-bse_low_power,setup_slack_ns,0.028431
+bse_low_power,power_mw,117.165
+bse_low_power,setup_slack_ns,0.035877
 bse_low_power,subband_cycle_excess,20
-bse_low_power,synth_cells,71481
-bse_low_power,timed_endpoints,67995
-bse_low_power,wire_length_um,647514
+bse_low_power,synth_cells,72727
+bse_low_power,timed_endpoints,68127
+bse_low_power,wire_length_um,660278
