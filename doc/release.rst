@@ -3,20 +3,117 @@ Tilefish-BSE releases
 
 Every release of ``bse`` keeps the outline frozen at the core and die of run reset-2 (commit
 5ff3043) and the same pins. The RTL was frozen at commit 33190d7 and changed twice since, both for
-failing orders of the four-state reset run (commits bd1eb0f and 8245cb2). Release 1.1 changes RTL
-and testbench only through the patches in ``eco/``, which make applies to copies under
-``build/eco1/src``, and releases 1.2 to 1.5 keep that patched RTL. Release 1.4 is the 1.41 GHz
-part that the chip receives and release 1.5 its 1.5 GHz grade. Release 1.3, the earlier 1.5 GHz
-grade, stays buildable with its own targets (``make grade-1500``, ``make signoff-1500``), and so
-does release 1.2, the earlier 1.41 GHz part (``make eco2``, ``make signoff-1.2``).
+failing orders of the four-state reset run (commits bd1eb0f and 8245cb2). Every later change to
+RTL and testbench is a patch in ``eco/``, which make applies to copies: ``eco/rtl.patch`` and
+``eco/tb.patch`` from release 1.1 on (``build/eco1/src``), and with them ``eco/error_events.patch``
+and ``eco/error_events_tb.patch`` from release 1.6 on (``build/patched/src``). Release 1.6 is the
+1.41 GHz part that the chip receives and release 1.7 its 1.5 GHz grade. Releases 1.4 and 1.5, the
+parts before them, build and sign off from commit a088482 (``make low-power``, ``make
+grade-power``, ``make signoff``), and their views stay committed under ``views/1.4`` and
+``views/1.5``. Releases 1.1 to 1.3 keep their own targets (``make eco1``, ``make eco2``, ``make
+grade-1500`` and their ``signoff-`` targets), which ``make signoff`` last ran at commit 5336ebb
+(signoff-21).
+
+Releases 1.6 and 1.7
+--------------------
+
+Releases 1.6 and 1.7 of ``bse`` are releases 1.4 and 1.5 with one RTL change, taken through every
+stage of the flow from synthesis again (``make low-power``, run lp-4, and ``make grade-power``,
+run gp-4). In releases 1.0 to 1.5 ingest raised a framing error event only when it took the
+frame's last beat, and it takes a frame's first beat only once an estimate bank is free. An error
+therefore reached ERROR only after the frame's end, and not at all while the result stream
+stalled, against the interface's bound of 16 pclk cycles from the revealing beat.
+``eco/error_events.patch`` applies a second copy of the framing rules to each beat in the cycle
+after its transfer, and raises each cause once per frame from there. Which frames are discarded,
+their ERROR result beats, the order of results and every other timing are unchanged. The bench
+gains ``+test=error_timing`` (``eco/error_events_tb.patch``), which fails on the RTL without the
+patch (``make error-timing-fails``) and passes with it.
+
+Both parts keep their configurations, ``signoff/bse_low_power.toml`` and
+``signoff/bse_1500_low_power.toml``, with the locked limits unchanged, and their abstracts equal
+``views/1.2/bse.lef`` byte for byte. Release 1.6 now also holds its stream port registers after
+global placement, as release 1.5 did, and release 1.7 moves the clock root buffers to their ports
+after the tree is built (document Tilefish-BSE runs, lp-3 to lp-4 and gp-3 to gp-4).
+
+Sign-off
+~~~~~~~~
+
+==============================================  ==================================================
+run                                             result
+==============================================  ==================================================
+signoff-24, ``make signoff``, clean clone of    SIGNOFF PASS on both configurations, 29 checks
+                                                passed each, record 21 of 21; every own check
+                                                passed on both layouts
+commit 9f3edf6
+signoff-22 and signoff-23, ``--record`` on      SIGNOFF PASS on both configurations, 29 checks
+runs lp-4 and gp-4                              passed each, the lock included, and the 19 figures
+                                                of each written to ``runs/signoff.csv``
+==============================================  ==================================================
+
+=======================================  =========================  =========================
+figure                                   release 1.6, 709 ps        release 1.7, 667 ps
+=======================================  =========================  =========================
+standard-cell power at TT, full load     10.607 mW (1.4: 10.618)    11.198 mW (1.5: 11.036)
+quarter load, idle                       3.411 mW (32.2%),          3.755 mW (33.5%),
+                                         1.000 mW (9.4%)            1.290 mW (11.5%)
+setup, func, SS                          +35.9 ps                   +31.6 ps
+hold, func and shift, FF                 +10.7 ps, power SRAM       +11.2 ps, correlation
+                                         write data                 SRAM write data
+setup, shift, SS                         +454.3 ps                  +367.2 ps
+clk_core insertion at SS, flow report    331.0 ps max, 309.6 ps     345.0 ps max, 321.2 ps
+                                         mean, 44.2 ps skew         mean, 43.7 ps skew
+port register skew at SS                 18.8 of 35.5 ps            15.9 of 33.4 ps
+static IR drop                           VDD 1.81%, VSS 1.96%       VDD 2.05%, VSS 2.39%
+SLVT share, gated flops                  14.4%, 99.0% of 15,993     23.0%, 99.0% of 15,993
+flops on scan chains                     15,993 of 15,993, 2,302    15,993 of 15,993, 2,301
+                                         shifts                     shifts
+stream port to register, farthest        9.7 um (``res_tready``)    9.7 um (``res_tready``)
+ERROR from the revealing beat            at most 4.6 pclk cycles    at most 4.4 pclk cycles
+=======================================  =========================  =========================
+
+The timing, drop and clock figures come from signoff-22, signoff-23 and the flow's reports of runs
+lp-4 and gp-4, and the rest from the own checks of signoff-24.
+
+Views
+~~~~~
+
+``make views-1.6`` and ``make views-1.7`` write every view of the two parts to
+``build/views_1.6/`` and ``build/views_1.7/``. Their abstracts and SS and FF timing models are
+committed under ``views/1.6/`` and ``views/1.7/`` and listed as rebuilt views of the two
+configurations. Their timing models replace those of releases 1.4 and 1.5 on the chip.
+
+Open in these releases
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``+test=error_timing`` measures each case at one pclk phase (seed 1) and resolves the delay to
+  about 2 pclk cycles, since ERROR is read back to back. It sees a bit set too early only when
+  the bit comes more than 3 to 4 pclk cycles before the revealing beat. In its CAND_RANGE cases
+  the one-beat frame is transferred at once and waits for a bank, not for ``est_tready``, and
+  their result beats are not checked, since the reset that ends each case drops them.
+* The error event copy of the framing rules repeats ingest's counters and comparators, 32
+  registers in all, rather than carrying the causes with each beat through the skid buffer.
+* Release 1.7's mean clock arrival at the registers is 19.6 ps later than release 1.5's. With the
+  root at its pin, the top of its tree is still about 14 ps later than release 1.5's, because the
+  tree builder placed the second level differently. The chip must balance to the new mean.
+* ``CLOCK_ROOT_REACH`` is set for release 1.7 alone, from the root distances of runs lp-3, gp-2
+  and gp-3 (30, 28 and 83 um). Release 1.6 does not set it, and its clk_core root stands 47 um
+  from the pin, with the latest sink 49 ps under the cap.
+* The flow times the routed database on the router's own extraction. Its hold figures read 1.1 ps
+  (1.6) and 0.6 ps (1.7) better than the sign-off's, within the 8 ps margin of the repair.
+* CI runs the bench at 709 ps alone. The run at 667 ps is part of release 1.7's sign-off only.
+* As in releases 1.4 and 1.5, the broadcast registers ``u_fetch.bc_data`` drive the lanes'
+  operand selects directly and the layout buffers them, the memory clock hook aims at the leaf
+  nearest each memory, the three survivors of the mutant check are release 1.2's,
+  ``u_select.state[2:0]`` are ungated, the SRAMs have typical timing views and abstract layouts
+  only, the kit has no LVS deck or antenna rules, and no capture mode is constrained.
 
 Release 1.5
 -----------
 
 Release 1.5 of ``bse`` is the 1.5 GHz grade rebuilt from synthesis for power: release 1.2's
 patched RTL and testbench with the grade's constraints (``constraints/bse_1500_func.sdc`` and
-``bse_1500_shift.sdc``), taken through every stage of the flow at 667 ps (``make grade-power``,
-runs gp-1 to gp-2). It replaces release 1.3 as the 1.5 GHz part and is a drop-in for the same
+``bse_1500_shift.sdc``), taken through every stage of the flow at 667 ps (``make grade-power`` at
+commit a088482, runs gp-1 to gp-2). It replaces release 1.3 as the 1.5 GHz part and is a drop-in for the same
 footprint. Its abstract ``views/1.5/bse.lef`` equals ``views/1.2/bse.lef`` byte for byte. Its
 configuration is ``signoff/bse_1500_low_power.toml``, which includes the locked
 ``signoff/bse_1500.limits.toml`` unchanged.
@@ -66,7 +163,7 @@ the rest from ``make own-checks-1.5`` beside signoff-20.
 Views
 ~~~~~
 
-``make views-1.5`` writes every view of release 1.5 to ``build/views_1.5/``. Its abstract and SS
+At commit a088482, ``make views-1.5`` writes every view of release 1.5 to ``build/views_1.5/``. Its abstract and SS
 and FF timing models are committed under ``views/1.5/`` and listed as rebuilt views of
 ``signoff/bse_1500_low_power.toml``. Its timing models replace release 1.3's on the chip.
 
@@ -82,6 +179,7 @@ Open in this release
 * The memory clock hook aims at the one leaf nearest each memory, not at the registers that drive
   the memory's inputs. The estimate memories come 9.6 ps after their channel registers at SS on
   average.
+* Framing error events reach ERROR late, which releases 1.6 and 1.7 mend.
 * As in release 1.4, the flow times the routed database on the router's own extraction, the three
   survivors of the mutant check are release 1.2's, ``u_select.state[2:0]`` are ungated, the SRAMs
   have typical timing views and abstract layouts only, the kit has no LVS deck or antenna rules,
@@ -92,7 +190,7 @@ Release 1.4
 
 Release 1.4 of ``bse`` is the 1.41 GHz part rebuilt from synthesis for power: release 1.2's
 patched RTL, testbench and constraints (``constraints/bse_func.sdc`` and ``bse_shift.sdc``), taken
-through every stage of the flow at 709 ps (``make low-power``, runs lp-0 to lp-2). It is a drop-in
+through every stage of the flow at 709 ps (``make low-power`` at commit a088482, runs lp-0 to lp-2). It is a drop-in
 for release 1.2. Its abstract ``views/1.4/bse.lef`` equals ``views/1.2/bse.lef`` byte for byte, so
 outline, pins, pin order and power feed points are release 1.2's. Its configuration is
 ``signoff/bse_low_power.toml``, which includes the locked ``signoff/bse.limits.toml`` unchanged.
@@ -148,13 +246,14 @@ the rest from ``make own-checks-1.4`` beside signoff-17.
 Views
 ~~~~~
 
-``make views-1.4`` writes every view of release 1.4 to ``build/views_1.4/``. Its abstract and SS
+At commit a088482, ``make views-1.4`` writes every view of release 1.4 to ``build/views_1.4/``. Its abstract and SS
 and FF timing models are committed under ``views/1.4/`` and listed as rebuilt views of
 ``signoff/bse_low_power.toml``. Its timing models replace release 1.2's on the chip.
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
+* Framing error events reach ERROR late, which releases 1.6 and 1.7 mend.
 * The flow times the routed database on the router's own extraction, which reads SRAM inputs up
   to about 6 ps better at FF than the sign-off's (document Tilefish-BSE runs, lp-0 to lp-2). The
   8 ps hold margin of the repair covers it, and the flow's timing was not moved to the sign-off's

@@ -135,6 +135,16 @@ LANES 8, in the bench check of the sign-off command on a machine shared with oth
        frame (U to 5), and on the two beats before the last of a U = 16 frame (U to 24). Each
        ERROR beat must carry TUSER_CHANGE alone with the U and subband id of the first beat.
      - 0.2
+   * - ``+test=error_timing``
+     -
+     - Releases 1.6 and 1.7 only (``eco/error_events_tb.patch``). Each framing error must be read
+       in ERROR within 16 pclk cycles of the transfer of the beat that reveals it, and not before
+       that transfer, with ERROR read back to back. A U = 16 frame whose beat 1 carries another
+       subband id, a U = 4 frame with no ``est_tlast`` until beat 1,755 (revealed at beat 256),
+       and a one-beat frame with U = 0 behind five and then four U = 16 frames with
+       ``res_tready`` held at 0 from a reset of both domains. ``make error-timing-fails`` runs it
+       on the RTL without ``eco/error_events.patch`` and needs it to fail.
+     - 0.2
    * - ``+test=small``
      - R5
      - U = 1, 2, 3, 5 and 13 with MAX_PICKS 8 and SINR_MIN 0, each after a U = 16 subband in the
@@ -179,7 +189,8 @@ which is the latest edge that the interface's reset table allows. Every COMMIT o
 a core reset behaves as the interface requires. The six set up from 3 pclk cycles before the fall
 to 2 after it are accepted, and the twelve from 3 to 14 cycles after it are refused.
 
-The eleven runs take about 3 seconds together. The workload run gave
+The eleven runs of release 1.0's bench, and the twelve of releases 1.6 and 1.7, take about 3
+seconds together. The workload run gave
 ``FIGURE subband_cycles 4372`` and ``FIGURE cycles 141427`` at LANES 8, 20 cycles above
 34816 / LANES against the specification's limit of 400.
 
@@ -187,7 +198,9 @@ Mutants
 -------
 
 The mutant check of the sign-off command, run with the eleven runs above, caught 28 of 30 mutants
-over all modules and 19 of 20 in control logic. The ``+test=resets`` run failed on an earlier RTL,
+over all modules and 19 of 20 in control logic. On the patched RTL of releases 1.6 and 1.7, with
+the twelve runs, it caught the same 28 and 19, and the same three survived (signoff-22 and
+signoff-23). The ``+test=resets`` run failed on an earlier RTL,
 in which ``res_tvalid`` was still 1 at the third clk_core edge after ``core_rst_n`` fell. It has
 passed since ``res_tvalid`` was masked with the synchronized reset.
 

@@ -31,20 +31,29 @@ and shapes (item ``lef against reference``, with a moved pin as its negative cas
 of the grade's first layout, run grade-4, is byte-identical to release 1.2's. Its timing models
 differ, since the clock, the cells and the tree are new.
 
-Release 1.4, the 1.41 GHz part rebuilt for power, is a layout of its own too. ``make views-1.4``
-writes its views from ``build/low_power/final/bse.odb`` into ``build/views_1.4/``, with release
+Release 1.4, the 1.41 GHz part rebuilt for power, is a layout of its own too. At commit a088482,
+``make views-1.4`` writes its views from ``build/low_power/final/bse.odb`` into ``build/views_1.4/``, with release
 1.2's constraints. ``views/1.4/`` holds its abstract and SS and FF models, listed as rebuilt views
 in ``signoff/bse_low_power.toml``, and its views check holds the abstract to ``views/1.2/bse.lef``
 as the grade's does. The abstract of run lp-2 is byte-identical to release 1.2's. Its timing
 models differ from release 1.2's, since cells and tree are new, and they replace release 1.2's on
 the chip.
 
-Release 1.5, the 1.5 GHz grade rebuilt for power, is written the same way. ``make views-1.5``
-writes its views from ``build/grade_power/final/bse.odb`` into ``build/views_1.5/``, with the
+Release 1.5, the 1.5 GHz grade rebuilt for power, is written the same way. At commit a088482,
+``make views-1.5`` writes its views from ``build/grade_power/final/bse.odb`` into ``build/views_1.5/``, with the
 grade's constraints. ``views/1.5/`` holds its abstract and SS and FF models, listed as rebuilt
 views in ``signoff/bse_1500_low_power.toml``, and its views check holds the abstract to
 ``views/1.2/bse.lef``. The abstract of run gp-2 is byte-identical to release 1.2's. Its timing
 models replace release 1.3's on the chip.
+
+Releases 1.6 and 1.7, the two parts with the error event patch, are written the same way from
+``build/low_power`` and ``build/grade_power``. ``make views-1.6`` writes release 1.6's views into
+``build/views_1.6/`` with release 1.2's constraints, and ``make views-1.7`` release 1.7's into
+``build/views_1.7/`` with the grade's. ``views/1.6/`` and ``views/1.7/`` hold their abstracts and
+SS and FF models, listed as rebuilt views in ``signoff/bse_low_power.toml`` and
+``signoff/bse_1500_low_power.toml``, and each views check holds its abstract to
+``views/1.2/bse.lef``. The abstracts of runs lp-4 and gp-4 are byte-identical to release 1.2's.
+Their timing models replace those of releases 1.4 and 1.5 on the chip.
 
 Views
 -----
